@@ -52,7 +52,23 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -distance_between_buffers 40 -repair_clock_nets
 report_cts
 
-# SRAM clock on the leaf nearest its pin
+# SRAM clock on the nearest leaf of the ungated core tree
+# The leaf is traced back through buffers to the clock port: the control
+# clock's tree and the gated branches are named alike (run T4 hung the SRAM on
+# a leaf of ctl_clk).
+proc on_core_tree {inst clock_net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {$net eq $clock_net} { return 1 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+  return 0
+}
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -66,7 +82,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { set leaf 1; break }
   }
-  if {!$leaf} continue
+  if {!$leaf || ![on_core_tree $inst $clock_net]} continue
   lassign [centre [$inst getBBox]] x y
   set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
   if {$distance < $nearest_distance} {
@@ -74,8 +90,91 @@ foreach inst [$block getInsts] {
     set nearest_distance $distance
   }
 }
+if {$nearest eq ""} { error "no leaf of the core clock tree for the SRAM" }
 $ram_clock_pin connect $nearest
 puts "SRAM clock on [$nearest getName], [ord::dbu_to_microns $nearest_distance] um from its pin"
+
+# Leaves padded to the late port registers
+# The builder balances its tree by levels, and whole regions of the strip sit
+# one level apart: in run T4 the leaves of one level came 40 to 47 ps before
+# the mean arrival and those of the next 40 to 60 ps after it, so 276 port
+# registers lay more than 30 ps from the mean, and hold repair at FF put up to
+# nine buffers on port inputs whose capture register came late (setup -116 ps
+# at SS). The registers of every leaf net that arrive before the target, the
+# 90th percentile of the port registers' arrival at SS on the tree as built,
+# move behind a chain of delay buffers on that net, one for each 20 ps that
+# they are early, in rounds until none is more than 10 ps early. Padding the
+# net's driver instead would also delay the branches that the net drives. The target stays put and only
+# delay is added, so the rounds converge; the lane trunk is balanced to the
+# padded tree below.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_registers [port_register_names]
+proc leaf_arrivals {} {
+  # leaf net name -> {driver inst, sink arrivals at SS in ps, port register arrivals}
+  global port_registers
+  estimate_parasitics -placement
+  set leaves {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set time [expr {[dict get $corners ss] * 1e12}]
+    dict lappend leaves [$net getName] all $time
+    if {[dict exists $port_registers [get_name [$pin instance]]]} { dict lappend leaves [$net getName] port $time }
+  }
+  return $leaves
+}
+set pad_count 0
+for {set round 0} {$round < 6} {incr round} {
+  set leaves [leaf_arrivals]
+  set port_times {}
+  dict for {name entry} $leaves {
+    if {[dict exists $entry port]} { lappend port_times {*}[dict get $entry port] }
+  }
+  set port_times [lsort -real $port_times]
+  if {$round == 0} { set target [lindex $port_times [expr {int(0.9 * ([llength $port_times] - 1))}]] }
+  set padded 0
+  dict for {name entry} $leaves {
+    set times [dict get $entry all]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set early [expr {$target - $mean}]
+    if {$early <= 10.0} continue
+    set net [$block findNet $name]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      # flops only: a clock gate's branch is padded at its own leaves
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} continue
+    lassign [centre [[lindex $registers 0] getBBox]] x y
+    set upstream $net
+    for {set index 0} {$index < max(1, int($early / 20.0))} {incr index} {
+      set buffer [odb::dbInst_create $block $pad_master clock_pad_$pad_count]
+      set padded_net [odb::dbNet_create $block clock_pad_${pad_count}_clk]
+      $padded_net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $padded_net
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      set upstream $padded_net
+      incr pad_count
+      incr padded
+    }
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+  }
+  puts [format "padding round %d: target %.1f ps at SS, %d delay buffers added" $round $target $padded]
+  if {$padded == 0} break
+}
+detailed_placement
 
 # Lane trunk
 # The lanes' clock pins sit in pairs across the spine at the middle of each
@@ -120,6 +219,7 @@ foreach side {west east} pair {{0 1} {2 3}} {
 foreach iterm $lane_clock_pins {
   if {[$iterm getNet] eq "NULL"} { error "[[$iterm getInst] getName]/clk left without a clock" }
 }
+
 detailed_placement
 
 # Levels balanced
@@ -159,9 +259,10 @@ proc level_gap {} {
   return [expr {[lane_pin_arrival ss] + $lane_insertion(ss) - [register_arrival ss]}]
 }
 
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
 set gap [level_gap]
 puts [format "lane flops %+.1f ps from the top's registers at SS before balancing" $gap]
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set step 0
 while {abs($gap) > 6.0 && $step < 40} {
   # The later side gains nothing, the earlier side one more buffer at its root.
@@ -273,6 +374,7 @@ foreach corner {ss} {
 }
 lappend text [format "control registers %+.1f ps from the core registers at SS, %d delay buffers removed, %d added" \
   [control_gap] $removed_chain $control_step]
+lappend text "$pad_count delay buffers padding early leaves"
 lappend text "$step balance buffers on the register tree"
 set file [open $::env(TOP_REPORTS)/4_1_cts_levels.txt w]
 puts $file [join $text "\n"]

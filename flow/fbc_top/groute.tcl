@@ -16,23 +16,44 @@ file mkdir $reports
 # never route M7 over a lane. M8 is therefore given to it with no capacity at all, and the
 # guides are checked for M8 afterwards.
 set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
-# Through-routes
-# M7 carries straight through-wires over the lanes, with no pin or via to
-# reach below them, so a twentieth of its tracks is kept back instead of a
-# quarter. Each column's lane outputs come down over its south lane in the
-# 43 um band of their pins, about 540 wires where a quarter kept back leaves
-# about 465 tracks. M4 and M6 carry the input bus along the spine over rows of
-# its own buffers, whose pins are on M1 and M2, and keep back a seventh.
+# Adjustments by layer
+# The router takes M7 over a lane as a transition layer above the lane's M6
+# obstruction and halves its capacity there, to about four tracks a gcell, and
+# it rounds every reduced capacity down. A 5% adjustment on M7 therefore took a
+# quarter of what was left over the lanes (M7 resources 911,122 against
+# 1,126,127 without it), and the lanes' outputs came down the centre column
+# instead. M7 carries straight through-wires over the lanes, with no pin or
+# via below them, and keeps its whole capacity. M3 and M5 keep back 15%, M4
+# and M6, which carry the input bus along the spine over rows of its own
+# buffers, 15%, and M2, the cells' pin layer, a quarter. On the placed top of
+# run T5 the probe's overflow fell from 6,281 (M2 to M7 at 25%, M4 and M6 at
+# 15%, M7 at 5%) to 1,803.
 # The router's region adjustment gave these layers negative reductions over
 # the lanes (capacity a hundred times too large), so the layers are set whole.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.15
-set_global_routing_layer_adjustment M7 0.05
+set_global_routing_layer_adjustment M7 0.0
 
 set block [ord::get_db_block]
+
+# The tree builder gives the clock nets near its roots a non-default rule of
+# double spacing. With overflow left after its rounds, the router takes the
+# rule off one net at a time and starts its rounds again, which after the tree
+# of run T5 ran for over half an hour without an end. The rules are taken off
+# before routing instead; the clock wires keep the default spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rule taken off $ndr_nets nets"
 
 # Both routes run on through overflow, and the overflow that is left is itself the result, read
 # before detailed routing starts. Each round of the route after the tree takes over a minute.

@@ -2,8 +2,8 @@
 # With both corners in one session, ctl_clk, generated on its gate, takes the
 # slow corner's latency at the fast one too. Hold between the core and control
 # registers then read 320 ps short where a session with one corner, as
-# sign-off times it, reads them met. Setup and slew are repaired at SS, hold
-# at FF, each in a session of its own.
+# sign-off times it, reads them met. Setup, slew and hold are repaired at SS,
+# then hold at FF, each corner in a session of its own.
 source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
@@ -26,6 +26,11 @@ if {$corner eq "ss"} {
   set_max_transition 320 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -repair_tns 100
+  # With 540 ps of insertion at SS, the 5% derates part registers on different
+  # leaves by about 50 ps, and hold at SS fell 27 ps short on the padded tree
+  # (run T5) where FF was met. Hold is repaired here too, shift paths included.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 } else {
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
