@@ -11,11 +11,9 @@ check_placement -verbose
 global_connect
 require_supplies
 
-# As in global routing, M8 is listed with no capacity, so the router takes M7 over the lanes as
-# open from above.
-set_routing_layers -signal M2-M8 -clock M4-M8
-detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-  -verbose 1
+# Signals from M2 to M7; M8 and M9 carry power only, and the global route left no guide on M8.
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -verbose 1
 check_antennas -report_file $reports/5_2_detail_route_antennas.rpt
 
 write_stage_db $::env(TOP_BUILD)/5_2_detail_route.odb

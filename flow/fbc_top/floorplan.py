@@ -155,11 +155,32 @@ add_rows("west", 0.0, spine_top, west_right, north_bottom)
 # row is mirrored the other way (MY), so that its output pins lie over the west half of the lane
 # below while the south lane's lie over the east half. In R0 both lanes' 270 outputs came down
 # over the south lane in one 43 um band of M7, which overflowed.
+#
+# Mirrored about the y axis, a lane's M5 pins move to lane_x + width - x, and
+# with the lane's pins on its own tracks at 12 nm past a multiple of the M5
+# pitch, all 577 of them fell half a pitch off the top's tracks: detailed
+# routing found no access point (DRT-0073, run T5). The north row therefore
+# stands west of its columns by the amount that brings its pins back on track.
+lane_master = lanes[0].getMaster()
+pin_centres = set()
+for mterm in lane_master.getMTerms():
+    for mpin in mterm.getMPins():
+        for shape in mpin.getGeometry():
+            if shape.getTechLayer().getName() == "M5":
+                pin_centres.add((shape.xMin() + shape.xMax()) // 2)
+pitch_dbu = dbu(M5_PITCH)
+pin_offsets = {centre % pitch_dbu for centre in pin_centres}
+assert len(pin_offsets) == 1, f"lane M5 pins on more than one track offset: {sorted(pin_offsets)}"
+pin_offset = pin_offsets.pop()
+width_dbu = lane_master.getWidth()
+north_shift = (2 * pin_offset - width_dbu) % pitch_dbu
+north_shift = north_shift - pitch_dbu if north_shift else 0
+print(f"lane M5 pins {pin_offset} dbu past the pitch; north row shifted {north_shift} dbu")
 for column in range(4):
     lanes[column].setOrient("MX")
     lanes[column].setLocation(dbu(lane_x[column]), dbu(south_y))
     lanes[column + 4].setOrient("MY")
-    lanes[column + 4].setLocation(dbu(lane_x[column]), dbu(north_y))
+    lanes[column + 4].setLocation(dbu(lane_x[column]) + north_shift, dbu(north_y))
 
 # Header SRAM upright and mirrored, flush with the west and south core edges, pins facing east
 ram.setOrient("MY")

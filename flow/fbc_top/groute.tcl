@@ -56,9 +56,10 @@ foreach net [$block getNets] {
 puts "non-default rule taken off $ndr_nets nets"
 
 # Both routes run on through overflow, and the overflow that is left is itself the result, read
-# before detailed routing starts. Each round of the route after the tree takes over a minute.
+# before detailed routing starts. After the tree a round takes one to three minutes on one
+# thread: 30 rounds took 31 minutes in run T5 and left 885 (1,900 after 5).
 if {[info exists ::clock_tree_built]} {
-  global_route -congestion_report_file $reports/${stage}_congestion.rpt -congestion_iterations 30 \
+  global_route -congestion_report_file $reports/${stage}_congestion.rpt -congestion_iterations 20 \
     -allow_congestion -verbose
 } else {
   global_route -congestion_report_file $reports/${stage}_congestion.rpt -allow_congestion \
@@ -79,19 +80,12 @@ if {$m8_guides > 0} {
 
 estimate_parasitics -global_routing
 
-# Repair on global-route parasitics, and the moved cells' nets routed again
-# Slew and setup only, at SS: hold was repaired at FF in a session of its own.
+# No repair on global-route parasitics
+# In run T5, repair_design on the routed top had not got past its first
+# report line after 20 minutes on one thread, where the lane's takes a minute.
+# Slew, capacitance and setup are therefore read on the extracted top at
+# sign-off, and mended there by ECO.
 if {[info exists ::clock_tree_built]} {
-  unset_case_analysis [get_ports scan_en]
-  set_max_transition 320 [current_design]
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -repair_tns 100
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/${stage}_congestion_repaired.rpt
-  check_placement -verbose
-  global_connect
-  estimate_parasitics -global_routing
   read_sdc $::env(TOP_SDC)
 }
 
