@@ -16,10 +16,10 @@ include flow/fbc_lane/lane.mk
 include ci.mk
 include flow/common/own_checks.mk
 
-# Whole sign-off of every level, then the project's own checks. The top has no
-# routed database yet, so its run fails on the missing files until it does.
+# Whole sign-off of every level, then the project's own checks. The top's run
+# reads the lane's run, which goes first.
 .PHONY: signoff
-signoff: lane-final
+signoff: lane-gds top-gds
 	@status=0; \
 	signoff run signoff/fbc_lane.toml -j 6 --out $(BUILD)/signoff/fbc_lane || status=1; \
 	signoff run signoff/fbc_top.toml -j 6 --out $(BUILD)/signoff/fbc_top || status=1; \

@@ -59,7 +59,10 @@ Top
 ``fbc_top`` is 405.216 x 198.180 um (run T4). The lanes stand at these
 origins. The south row is mirrored about the x axis so that both rows face
 the spine, and the north row about the y axis so that the two rows' output
-pins lie over different halves of the south lanes.
+pins lie over different halves of the south lanes. The north row stands
+24 nm west of its columns: mirrored about the y axis, a lane's M5 pins fall
+half a pitch off the top's tracks at the column's own x, and detailed routing
+found no access point to them (DRT-0073, run T5).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +75,7 @@ pins lie over different halves of the south lanes.
      - x = 16.032, 112.320, 215.616, 311.904; y = 20.250
    * - ``u_lane_4`` to ``u_lane_7``
      - MY
-     - same x; y = 109.080
+     - x = 16.008, 112.296, 215.592, 311.880; y = 109.080
    * - ``u_header.u_hdr_ram.u_ram`` (``fakeram7_256x32``)
      - MY
      - 0, 0

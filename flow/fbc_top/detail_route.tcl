@@ -13,7 +13,9 @@ require_supplies
 
 # Signals from M2 to M7; M8 and M9 carry power only, and the global route left no guide on M8.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -verbose 1
+# TOP_DR_END_ITER, when given, stops the router after that many rounds, violations or not.
+set rounds [expr {[info exists ::env(TOP_DR_END_ITER)] ? [list -droute_end_iter $::env(TOP_DR_END_ITER)] : {}}]
+detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -verbose 1 {*}$rounds
 check_antennas -report_file $reports/5_2_detail_route_antennas.rpt
 
 write_stage_db $::env(TOP_BUILD)/5_2_detail_route.odb
