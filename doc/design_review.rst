@@ -274,3 +274,48 @@ is part of the specification.
        repaired at FF in a session of its own.
      - The top's clock report (4_1_cts_levels.txt) and ``signoff`` slack at
        each corner.
+   * - P9
+     - Found at the top's global route (T5): the router halves M7's capacity
+       over the lanes as a transition layer above their M6 obstruction and
+       rounds every reduced capacity down, so a 5% adjustment on M7 left
+       about three tracks a gcell over a lane, and the lanes' outputs took
+       the centre column.
+     - serious
+     - M7 keeps its whole capacity in the router; M3 and M5 keep back 15%.
+     - The top's congestion probe (T5: 6,281 to 1,795 overflow).
+   * - P10
+     - Found at the top's clock tree (T5): the SRAM's clock pin had been hung
+       on a leaf of ``ctl_clk`` in T4, since the nearest leaf was taken by
+       name.
+     - serious
+     - The leaf is traced back through buffers to the clock port.
+     - The clock report of the tree stage (4_1_cts.log) and ``signoff``
+       equivalence and gate simulation of the final netlist (T5: pass).
+   * - P11
+     - Found at the top's tree (T4, T5): whole regions of the strip sat one
+       level of the builder's tree apart, so 276 port registers were more
+       than 30 ps from the mean arrival.
+     - serious
+     - Early leaves are padded with delay buffers on their flops up to the
+       90th percentile of the port registers' arrival. Open: the pad buffers
+       drive their flops with too little strength (104.6 ps of clock-pin
+       slew at TT against 60).
+     - The clock report of the tree stage (T5: none beyond 30 ps as built)
+       and ``signoff`` clocks.
+   * - P12
+     - Found at the top's detailed route (T5): mirrored about the y axis,
+       the north lanes' M5 pins stood half a pitch off the top's tracks, and
+       the router found no access point (DRT-0073).
+     - serious
+     - The floorplan moves the north row 24 nm west, read from the lane's
+       abstract.
+     - The top's detailed route (T5: pin access complete).
+   * - P13
+     - Found at the top's detailed route (T5): 3,859 violations after 4
+       rounds, 3,029 of them in the strip, most under the pixel pins where
+       the distributor and merge stage 2 stand with the tree's delay buffers
+       and both corners' hold buffers.
+     - serious
+     - Open: the strip needs room for its pins (fewer, stronger pad
+       buffers; the strip's density where the bus rises).
+     - ``signoff`` routing, LVS and DRC of the top (T5).

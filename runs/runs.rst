@@ -108,3 +108,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 6,286 (probe)
      - -
      - 2,270 (placed, before the tree)
+   * - T5
+     - fbc_top, with the lanes of L5
+     - a7358a1, da9fff1, a410754
+     - GDS, whole sign-off (FAIL)
+     - +13.9 (repaired, placement parasitics), -1,046 (extracted, SS)
+     - -284,400 (extracted, SS)
+     - -0.8 (SS, repaired); -618 (extracted, SS)
+     - 1,795 (probe), 3,176 (after the tree)
+     - 3,859 router (4 rounds); LVS 110 shorts
+     - 25,807 cells after repair

@@ -32,6 +32,17 @@ lib = { slow = "build/fbc_lane/views/fbc_lane_slow.lib", typical = "build/fbc_la
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Register map facts
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "only byte 0 of each register has writable bits, three at most, and a write acts only where wstrb[0] is 1 (doc/interface.rst, register map), so write data above bit 2 and the upper byte strobes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the AXI4-Lite responses are OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
 # Resets
 [[crossing]]
 scheme = "synchroniser"

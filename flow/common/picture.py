@@ -8,6 +8,9 @@ width = int(os.environ.get("PICTURE_WIDTH", "600"))
 # Routing layers M2 to M7 and the power layers M8 and M9, drawn solid
 shown = {20: "#3050d0", 30: "#30a0a0", 40: "#c08020", 50: "#a030a0", 60: "#d03030", 70: "#208020",
          80: "#606060", 90: "#202020"}
+# PICTURE_HIDE lists GDS layers left out, such as the top's M8 and M9 straps, which cover the die
+for layer in os.environ.get("PICTURE_HIDE", "").split():
+    shown.pop(int(layer), None)
 
 view = pya.LayoutView()
 view.load_layout(gds, 0)

@@ -189,5 +189,5 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/6_gds
 	  $(PYTHON_EXE) flow/common/gds.py)
 
 top-picture: $(TOP_BUILD)/6_final.gds
-	PICTURE_GDS=$< PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_WIDTH=800 \
-	  PICTURE_PNG=doc/images/fbc_top.png klayout -zz -r flow/common/picture.py
+	PICTURE_GDS=$< PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_WIDTH=1200 \
+	  PICTURE_HIDE="80 90" PICTURE_PNG=doc/images/fbc_top.png klayout -zz -r flow/common/picture.py

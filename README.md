@@ -13,14 +13,17 @@ hardened once and placed eight times in the top `fbc_top`.
 ![fbc_lane after detailed routing (M2 to M9 layers shown, M2 to M6 used), run L3](doc/images/fbc_lane.png)
 
 **Status: the lane is signed off; the top is not.** `fbc_lane` passes its
-whole sign-off run (L5, `SIGNOFF PASS fbc_lane`), with its figures recorded in
-`runs/signoff.csv`. The top is placed with its scan chains stitched, its clock
-trees built and balanced against the lanes, and repaired at both corners
-(T4); its global route, detailed route, GDS and sign-off run are open, and
-so is its setup after repair. The RTL
-is frozen at commit 93fb886, with the outline and pin order in
+whole sign-off run (L5, `SIGNOFF PASS fbc_lane`, run again for T5), with its
+figures recorded in `runs/signoff.csv`. The top has reached GDS and a whole
+sign-off run (T5) at full size, and fails it: its detailed route was stopped
+after 4 rounds with 3,859 violations, mostly in the crowded strip, and the
+shorts this leaves on clock nets dominate its timing, clock and electrical
+misses. Every miss is listed in `signoff/pending` with its figure. The RTL is
+frozen at commit 93fb886, with the outline and pin order in
 `doc/outline.rst`. Figures below come from the runs named, on the commits
 given in `runs/runs.rst`.
+
+![fbc_top after detailed routing (M2 to M7), run T5](doc/images/fbc_top.png)
 
 ## Targets and results
 
@@ -32,7 +35,11 @@ given in `runs/runs.rst`.
 | static drop in a lane | <= 0.3% at virus power | 0.26% (VSS), 0.25% (VDD) | L5 |
 | lane DRC, LVS, routing, slew | clean | clean | L5 |
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
-| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup -115.8 ps (SS), hold +8.7 ps (FF) | T4 |
+| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup +13.9 ps, hold -0.8 ps (SS); hold +5.3 ps (FF) | T5 |
+| sign-off, top | `SIGNOFF PASS` | FAIL: routing, LVS, DRC, slack, clocks, electrical open (see `signoff/pending`) | T5 |
+| setup and hold, top (extracted, sign-off) | slack >= 0 | setup -1,046 ps, hold -618 ps (SS), behind shorted clock nets | T5 |
+| top detailed route | no violation | 3,859 violations after 4 rounds (3,029 in the strip) | T5 |
+| top port registers from the mean arrival | within 47 ps (5%) | 26 ps as built (SS, placement parasitics); 579 ps extracted, behind the damaged clock nets | T5 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
@@ -43,7 +50,7 @@ given in `runs/runs.rst`.
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
 | static drop at the top | <= 2.1% at virus power | 1.42% (VSS), 1.28% (VDD), estimate at 1.6 W/mm2 | T1 |
-| channel load at global route | <= 80% of usable tracks | probe: spine 99%, centre column 94%, gather channel 78%, north channel 64% | T4 |
+| channel load at global route | <= 80% of usable tracks | after the tree: spine 88 to 90%, gather channel 91%, strip 84%, centre column 85%, north channel 67%; overflow 3,176 | T5 |
 | virus power over sustained | >= 1.3 | not measured yet | |
 | lane power, virus workload | | 14.15 mW at TT | L5 |
 | mutants caught | 26 of 30 and 14 of 20 | 49 of 50 at each level | mutant runs, commit 0085604 |
@@ -59,16 +66,23 @@ simulation through every chain of both levels, and CI.
 
 Open, with their rows in `signoff/pending`:
 
-- The top's global route: the probe after placement leaves 6,286 overflow,
-  vertical in the centre column (94%) and horizontal in the spine's east half
-  (99%), and global routing after the tree was not run to the end (run T4).
-  Detailed route, GDS and the top's sign-off run follow it.
-- The top's clock tree: 276 registers on port paths are more than 30 ps from
-  the mean arrival (farthest 61 ps), so hold repair at FF put up to nine
-  buffers on port inputs and setup at SS is 116 ps short after repair (T4).
+- The top's detailed route (run T5): the router came down from 31,573
+  violations to 2,137 in 9 rounds at about 12% a round, and the flow stops it
+  after 4 (3,859). Most lie in the strip between x = 215 and 245 um, where
+  the distributor and merge stage 2 stand with the tree's delay buffers and
+  both corners' hold buffers. LVS (110 shorts) and DRC follow from it, and so
+  do the extracted timing (setup -1,046 ps, hold -618 ps at SS), the port
+  skew (579 ps) and the slew misses, all behind shorted or detoured clock
+  nets. The global route after the tree leaves 3,176 overflow, a third of it
+  at the lanes' pins.
+- The top's clock-pin slew: 104.6 ps at TT against 60 at 35 flops, behind
+  the BUFx4 delay buffers that pad early leaves and drive flops over up to
+  84 um.
+- Repair on global-route parasitics is left out of the top's flow:
+  `repair_design` did not pass its first report line in 20 minutes.
 - The lane's hold margin for flat timing (+3.1 ps against the 8 ps aimed at),
-  flat timing across both levels, the power-virus ratio and the drop maps at
-  1.25 times virus power, which need the top's routed database.
+  the power-virus ratio and the drop maps at 1.25 times virus power at the
+  top, which the own checks now read from run T5.
 
 ## Building and testing
 
