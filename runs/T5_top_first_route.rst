@@ -178,3 +178,73 @@ Layout
 M2 to M7 of the top's GDS with the lanes' layout (M8 and M9 left out, since
 their straps cover the die). M7 over the south row carries both rows' lane
 outputs down to the strip.
+
+Sign-off run
+------------
+
+The lane's whole run passed again first (``build/signoff/fbc_lane``), since
+the top's check of levels reads it::
+
+    SIGNOFF PASS fbc_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's whole run, on the database above (``signoff run
+signoff/fbc_top.toml -j 8``, 24 minutes, most of it in the deck)::
+
+    SIGNOFF FAIL fbc_top (not signed off): 10 passed; failed: gatesim, equiv, rtl, placement,
+      macros, grid, power, corners, parasitics, levels; open: structure, crossings, routing, ir,
+      drc, lvs, slack, clocks, electrical, record
+
+Every check under "failed" failed only on its own pending row, under which
+nothing failed any more; the rows are gone. Of the open ones:
+
+- structure: two constant outputs (``s_axil_bresp[0]``, ``s_axil_rresp[0]``)
+  and 32 unread inputs (``s_axil_wdata[31:3]``, ``s_axil_wstrb[3:1]``), as
+  the register map has them; listed under ``[[allow]]``, the check passes
+  (``--only structure``).
+- crossings: the entry for the resets in mode shift matched nothing, since
+  signoff does not search that mode; without it the check passes (``--only
+  crossings``).
+- ir: the whole run read a bump file of an older grid. Written again from
+  the final grid, the drop reads 2.15% on VDD at the spine's bus repeaters
+  and 2.32% on VSS at the header SRAM, against 2.1% (``--only ir``)::
+
+      fail drop/VDD: 2.1471 % (at most 2.1), 15 mV at bus_in_data_225_east_1 (267.975, 103.95)
+      fail drop/VSS: 2.3227 % (at most 2.1), 16.3 mV at u_header.u_hdr_ram.u_ram (4.18, 20.784)
+
+- routing, drc, lvs: the router's 3,859 violations; the deck fails 12 of 15
+  rules (M4.S.2 206, M4.AUX.3 86, M5.S.2 80 and fewer), LVS finds 110
+  shorts, VDD to VSS among them.
+- slack, clocks, electrical: behind the shorts, clock nets in the strip are
+  cut or joined, and their leaves arrive up to 580 ps late::
+
+      fail setup/func/SS: -1.0462 ns, u_merge_0.up_ready_q_reg/QN to u_merge_0.out_payload_q[95]_reg/D
+      fail hold/func/SS: -0.61839 ns, u_merge_0.out_payload_q[137]_reg/QN to u_out_stage.skid_data_q[137]_reg/D
+      fail port_skew/func/SS/clk: 0.57917 ns (at most 0.04715), u_out_stage.out_data_q[151]_reg/CLK
+      fail slew/func/SS: 629 pins over; worst clkbuf_leaf_61_clk_regs/A 1.688 ns (at most 0.32)
+      fail slew/func/TT: 104.58 ps (at most 60), u_merge_2.out_payload_q[246]_reg/CLK; 35 of 3734 pins over
+
+  The last is the tree's own: a BUFx4 pad buffer at the first flop of a
+  gated leaf drives 14 flops over 84 um.
+
+Figures of the run: virus power 146.61 mW (each lane at the 14.15 mW of its
+own run), 806,470 um of wire, 20,043 timed endpoints.
+
+Own checks
+----------
+
+``make own-checks`` on the final databases of both levels::
+
+    PASS  four_state fbc_top: no unknown control output in 210 cycles, 24 tiles and 24 headers out
+    PASS  scan_shift fbc_top: 172 of 172 chains shift (284 to 317 stages, 517 cycles)
+    PASS  vt_share fbc_top: 1564 of 25798 cells SLVT, 6.1% (limit 32%)
+    FAIL  power_ratio fbc_lane: virus 14.154 mW, sustained 11.285 mW, ratio 1.254 (at least 1.3)
+    FAIL  power_ratio: the power check in build/signoff/fbc_top/report.json says fail
+    FAIL  ir_drop fbc_lane VDD: worst 97.00 mV (15.40%) at 17.69 mW (1.25 x virus), limit 18.9 mV
+
+The lane's virus workload is 1.254 times its sustained one, short of 1.3.
+The top's ratio cannot be read from signoff's power, which counts each lane
+at its own virus run in both workloads (146.61 against 137.06 mW). The own
+drop check reads 15.4% on the lane at 1.25 times virus power where signoff
+reads 0.26% at virus power on the same grid; the two disagree by far more
+than the power, so the check's feed model is suspect and its figure is not
+taken as the lane's drop.

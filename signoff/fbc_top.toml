@@ -50,12 +50,9 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 stages = 2
 reason = "asynchronous reset pins, each synchronized for assertion and release by two plain flops on its own clock"
+# Mode shift only shifts the scan chains and is not searched for crossings, so
+# an entry for it matched nothing and failed (run T5); it is left out.
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan input, so the raw resets reach no register state"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -44,15 +44,16 @@ given in `runs/runs.rst`.
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
 | top's own logic | about 16,000 cells | 13,292 synthesized, 25,196 after the tree and repair | T1, T4 |
-| SLVT share | <= 32% each level | lane 4.2%, top 7.4% | L5, T4 |
+| SLVT share | <= 32% each level | lane 4.0%, top 6.1% (final databases) | T5 |
 | scan chains | <= 400 flops | lane 20 of 314 to 315; top 12 of 284 to 285, lane chains 317 at the top | L2, T4 |
 | lane utilization | 58% at start | 58.0% at floorplan, 62% routed | L2, L5 |
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
-| static drop at the top | <= 2.1% at virus power | 1.42% (VSS), 1.28% (VDD), estimate at 1.6 W/mm2 | T1 |
+| static drop at the top | <= 2.1% at virus power | 2.32% (VSS, at the header SRAM), 2.15% (VDD, at the spine's bus repeaters), fed at the bumps | T5 |
 | channel load at global route | <= 80% of usable tracks | after the tree: spine 88 to 90%, gather channel 91%, strip 84%, centre column 85%, north channel 67%; overflow 3,176 | T5 |
-| virus power over sustained | >= 1.3 | not measured yet | |
+| virus power over sustained | >= 1.3 | lane 1.254 (14.15 over 11.29 mW); top not measurable from signoff, which counts each lane at its own virus run | T5 |
 | lane power, virus workload | | 14.15 mW at TT | L5 |
+| top power, virus workload | | 146.61 mW at TT, each lane at 14.15 mW | T5 |
 | mutants caught | 26 of 30 and 14 of 20 | 49 of 50 at each level | mutant runs, commit 0085604 |
 | line and branch coverage | >= 90% | 100% at both levels | commit 0085604 |
 
@@ -80,9 +81,15 @@ Open, with their rows in `signoff/pending`:
   84 um.
 - Repair on global-route parasitics is left out of the top's flow:
   `repair_design` did not pass its first report line in 20 minutes.
-- The lane's hold margin for flat timing (+3.1 ps against the 8 ps aimed at),
-  the power-virus ratio and the drop maps at 1.25 times virus power at the
-  top, which the own checks now read from run T5.
+- The static drop at the top, 2.32% on VSS at the header SRAM and 2.15% on
+  VDD at the spine's bus repeaters, against 2.1% (T5, fed at the bumps).
+- The lane's virus-to-sustained power ratio, 1.254 against 1.3 (T5); the
+  top's cannot be read from signoff's power, which counts each lane at its
+  own virus run.
+- The own drop check at 1.25 times virus power reads 15.4% on the lane where
+  signoff reads 0.26%; its feed model is suspect and its figures are not
+  taken. The lane's hold margin for flat timing (+3.1 ps against the 8 ps
+  aimed at) waits for a clean top.
 
 ## Building and testing
 
