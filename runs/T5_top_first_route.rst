@@ -240,6 +240,11 @@ Own checks
     FAIL  power_ratio fbc_lane: virus 14.154 mW, sustained 11.285 mW, ratio 1.254 (at least 1.3)
     FAIL  power_ratio: the power check in build/signoff/fbc_top/report.json says fail
     FAIL  ir_drop fbc_lane VDD: worst 97.00 mV (15.40%) at 17.69 mW (1.25 x virus), limit 18.9 mV
+    FAIL  ir_drop fbc_top VDD: worst 367.00 mV (58.25%) at 179.50 mW (1.25 x virus), limit 18.9 mV
+    FAIL  flat_timing func SS: 3042 drivers without parasitics
+    FAIL  flat_timing func SS: worst setup -1046.2 ps, worst hold -618.4 ps
+    FAIL  flat_timing func FF: worst setup -600.9 ps, worst hold -587.8 ps
+    FAIL  flat_timing shift SS: worst setup 870.3 ps, worst hold -593.3 ps
 
 The lane's virus workload is 1.254 times its sustained one, short of 1.3.
 The top's ratio cannot be read from signoff's power, which counts each lane
@@ -248,3 +253,24 @@ drop check reads 15.4% on the lane at 1.25 times virus power where signoff
 reads 0.26% at virus power on the same grid; the two disagree by far more
 than the power, so the check's feed model is suspect and its figure is not
 taken as the lane's drop.
+
+Flat timing reads the same worst paths as the top's own run, since the
+damaged clock nets of the strip dominate both; 3,042 drivers were left
+without parasitics when both levels' SPEF were read, which the check fails
+on by itself and which stays open with it. The own drop check's top figure
+(58%) comes from the same feed model as its lane figure and is not taken
+either.
+
+Open
+----
+
+- The strip's routing: the pad buffers on early leaves should be fewer and
+  stronger and stand at their flops' centre, and the strip needs room where
+  the pixel bus rises under the distributor and merge stage 2, before the
+  router can finish (3,859 violations after 4 rounds, 2,137 after 9).
+- Repair on global-route parasitics, left out of the flow.
+- The static drop at the bumps (2.32% VSS at the header SRAM, 2.15% VDD at
+  the spine's bus repeaters, against 2.1%).
+- The lane's power ratio (1.254 against 1.3), and the own drop and flat
+  timing checks' own faults (feed model, unannotated drivers).
+
