@@ -3,7 +3,8 @@
 #   openroad -python -exit scripts/bump_sources.py build/fbc_top/2_2_pdn.odb signoff/fbc_top.bumps.toml
 #
 # The bumps form a 50 um checkerboard centred on the die, VDD at the south-west bump. Each bump
-# feeds the M9 straps of its own rail under its 16 um pad, one point a strap at the bump's height.
+# feeds the M9 straps of its own rail under its 16 um pad, at points one strap width apart along
+# the length that the pad covers.
 import sys
 
 import odb
@@ -49,8 +50,16 @@ points = {"VDD": [], "VSS": []}
 for row, y in enumerate(rows):
     for column, x in enumerate(columns):
         rail = "VDD" if (row + column) % 2 == 0 else "VSS"
-        found = [((x_low + x_high) / 2, y) for x_low, y_low, x_high, y_high in straps[rail]
-                 if x_low < x + PAD / 2 and x_high > x - PAD / 2 and y_low <= y <= y_high]
+        found = []
+        for x_low, y_low, x_high, y_high in straps[rail]:
+            if not (x_low < x + PAD / 2 and x_high > x - PAD / 2 and y_low <= y <= y_high):
+                continue
+            # The pad touches the strap over its whole 16 um, so the strap is fed at points one
+            # strap width apart along that length, each taking a square of the strap.
+            width = x_high - x_low
+            count = max(1, int(PAD / width))
+            for index in range(count):
+                found.append(((x_low + x_high) / 2, y + (index - (count - 1) / 2) * width))
         if not found:
             sys.exit(f"bump_sources: the {rail} pad at ({x:.1f}, {y:.1f}) covers no {rail} strap on M9")
         points[rail] += found

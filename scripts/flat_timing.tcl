@@ -2,9 +2,11 @@
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set lane_out [expr {[info exists ::env(FLAT_LANE_OUT)] ? $::env(FLAT_LANE_OUT) : "build/signoff/fbc_lane"}]
 set top_out [expr {[info exists ::env(FLAT_TOP_OUT)] ? $::env(FLAT_TOP_OUT) : "build/signoff/fbc_top"}]
-set corners {SS FF}
-set modes {func shift}
+set corners [expr {[info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : {SS FF}}]
+set modes [expr {[info exists ::env(FLAT_MODES)] ? $::env(FLAT_MODES) : {func shift}}]
 set lanes {u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7}
+# Lanes whose parasitics are read; the bad-input test leaves one out
+set annotated_lanes [expr {[info exists ::env(FLAT_SPEF_LANES)] ? $::env(FLAT_SPEF_LANES) : $lanes}]
 
 proc libraries {corner} {
   global platform_dir
@@ -27,13 +29,31 @@ if {[info exists ::env(FLAT_CORNER)]} {
   link_design fbc_top
 
   read_spef $top_out/parasitics/$corner.spef
-  foreach lane $lanes {
+  foreach lane $annotated_lanes {
     read_spef -path $lane $lane_out/parasitics/$corner.spef
   }
   set ::clock_tree_built 1
   read_sdc constraints/fbc_top.$mode.sdc
 
-  report_parasitic_annotation
+  # Drivers that drive nothing (the tree's dummy loads, unread inputs) have no parasitics to
+  # annotate and are counted apart.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set loaded 0
+  set dangling 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+    set loads {}
+    if {$net ne ""} {
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[get_ports -quiet -of_objects $net -filter "direction == output"] ne ""} { lappend loads port }
+    }
+    if {$loads eq ""} { incr dangling } else { incr loaded }
+  }
+  puts "UNANNOTATED loaded $loaded dangling $dangling"
   report_checks -path_delay max -format full_clock_expanded -digits 1
   report_checks -path_delay min -format full_clock_expanded -digits 1
   puts "SLACK setup [worst_slack -max] hold [worst_slack -min]"
@@ -91,8 +111,11 @@ foreach mode $modes {
       set failed 1
       continue
     }
-    if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated] && $unannotated > 0} {
-      puts "FAIL  flat_timing $mode $corner: $unannotated drivers without parasitics, log in $log"
+    if {![regexp {UNANNOTATED loaded (\d+) dangling (\d+)} $text -> unannotated dangling]} {
+      puts "FAIL  flat_timing $mode $corner: no parasitic annotation count, log in $log"
+      set failed 1
+    } elseif {$unannotated > 0} {
+      puts "FAIL  flat_timing $mode $corner: $unannotated drivers with loads have no parasitics, log in $log"
       set failed 1
     }
     set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]

@@ -12,7 +12,7 @@ OWN_OPENROAD := env THREADS=$(OWN_THREADS) openroad -no_init -no_splash -threads
 
 OWN_STEPS := four-state scan-shift vt-share-lane vt-share-top power-ratio-lane power-ratio-top \
   ir-drop-lane ir-drop-top flat-timing
-OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop flat-timing
+OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop flat-timing flat-timing-spef
 
 # $(call own_step,NAME,COMMANDS) runs the commands in a shell of their own and records the outcome.
 define own_step
@@ -110,3 +110,9 @@ own-bad-ir-drop:
 own-bad-flat-timing:
 	$(call own_step,bad-flat-timing,$(call own_expect_fail,env FLAT_LANE_OUT=$(OWN_OUT)/no-such-run \
 	  sta -no_splash -exit scripts/flat_timing.tcl,flat-timing))
+
+# One lane's parasitics left out: its drivers must be counted as unannotated
+own-bad-flat-timing-spef:
+	$(call own_step,bad-flat-timing-spef,$(call own_expect_fail,env FLAT_CORNERS=SS FLAT_MODES=func \
+	  FLAT_SPEF_LANES="u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6" \
+	  sta -no_splash -exit scripts/flat_timing.tcl,flat-timing-spef))

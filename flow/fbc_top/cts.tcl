@@ -110,6 +110,7 @@ puts "SRAM clock on [$nearest getName], [ord::dbu_to_microns $nearest_distance] 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pad_last_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set port_registers [port_register_names]
 proc leaf_arrivals {} {
   # leaf net name -> {driver inst, sink arrivals at SS in ps, port register arrivals}
@@ -152,10 +153,23 @@ for {set round 0} {$round < 6} {incr round} {
       }
     }
     if {![llength $registers]} continue
-    lassign [centre [[lindex $registers 0] getBBox]] x y
+    # The chain stands at its registers' centre, and its last buffer is a BUFx8 like the leaf
+    # drivers: at the first register, a BUFx4 drove 14 registers over 84 um and their clock pins
+    # saw 104.6 ps of slew at TT against the limit of 60 (run T5).
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $registers {
+      lassign [centre [$iterm getBBox]] rx ry
+      set sum_x [expr {$sum_x + $rx}]
+      set sum_y [expr {$sum_y + $ry}]
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
     set upstream $net
-    for {set index 0} {$index < max(1, int($early / 20.0))} {incr index} {
-      set buffer [odb::dbInst_create $block $pad_master clock_pad_$pad_count]
+    set stages [expr {max(1, int($early / 20.0))}]
+    for {set index 0} {$index < $stages} {incr index} {
+      set master [expr {$index == $stages - 1 ? $pad_last_master : $pad_master}]
+      set buffer [odb::dbInst_create $block $master clock_pad_$pad_count]
       set padded_net [odb::dbNet_create $block clock_pad_${pad_count}_clk]
       $padded_net setSigType CLOCK
       [$buffer findITerm A] connect $upstream

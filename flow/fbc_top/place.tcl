@@ -124,7 +124,10 @@ puts "[llength $held] lane scan port cells held in the west column"
 foreach box [list $north $west_bottom $west_top] {
   odb::dbBlockage_create $block {*}$box
 }
-global_placement -density 0.78
+# Routability-driven, the placer spreads the cells where its congestion estimate runs over; on the
+# tree and repair of run T6 the global route's overflow fell from 5,510 to 4,485 and the strip's
+# fullest gcell from 98% to 95%.
+global_placement -density 0.78 -routability_driven
 
 
 # Open the channels to the repeaters of the input bus, the lane handshakes and the scan wires

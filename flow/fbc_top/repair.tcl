@@ -18,8 +18,81 @@ read_sdc $::env(TOP_SDC)
 
 set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 
+# Hold delay cells. The platform's list bars every fractional-drive cell, the HB delay cells
+# with them, so run T5 mended hold with BUFx2 alone: 4,669 of them, 2,062 in front of the input
+# ports' buffers (the ports' minimum input delay is 0 against registers 540 ps down the tree, whose
+# late derate alone is 27 ps), most of the rest on scan inputs. They crowded the strip under the
+# pixel pins to 97% of its rows. HB4xp67 gives 82 ps at SS and 42 at FF for 1.4 times BUFx2's area
+# (28 and 16 ps), so hold repair may use the four HB cells.
+#
+# The FF session cannot see setup at SS: given the HB cells everywhere, it put two HB4 on
+# h_axis_tready and left setup at SS 94 ps short. The SS session therefore writes the endpoints
+# with less than TIGHT_SETUP_PS of setup slack at SS, and the FF session mends hold in two passes:
+# first with the HB cells and those endpoints' hold checks set aside, then every endpoint with
+# BUFx2 alone.
+set tight_setup_ps 200
+set tight_file [file join [file dirname $::env(OUTPUT_DB)] 4_2_tight_setup_ss.txt]
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+proc repair_hold_pass {with_delay_cells} {
+  if {$with_delay_cells} { unset_dont_use $::delay_cells }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+  if {$with_delay_cells} { set_dont_use $::delay_cells }
+}
+
+# Endpoints of setup paths at SS with less than the given slack, by name
+proc tight_endpoints {slack_ps} {
+  set names {}
+  sta::redirect_string_begin
+  report_checks -path_delay max -slack_max $slack_ps -group_path_count 1000000 -endpoint_path_count 1 \
+    -format end -digits 1
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    # pin (cell) required arrival slack (MET|VIOLATED)
+    if {[regexp {^(\S+) .*\((MET|VIOLATED)\)$} [string trim $line] -> name]} { lappend names $name }
+  }
+  return [lsort -unique $names]
+}
+
+proc held_input_stems {tight} {
+  set tight_names {}
+  foreach object $tight { dict set tight_names [get_full_name $object] 1 }
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set stem [$bterm getNet]
+    if {$stem eq "NULL"} continue
+    set stem_nets [list [$stem getName]]
+    set outputs {}
+    foreach iterm [$stem getITerms] {
+      foreach term [[$iterm getInst] getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+          lappend outputs [get_pins [$term getName]]
+          lappend stem_nets [[$term getNet] getName]
+        }
+      }
+    }
+    if {$outputs eq ""} continue
+    set reaches 0
+    foreach endpoint [get_fanout -from $outputs -endpoints_only -flat] {
+      if {[dict exists $tight_names [get_full_name $endpoint]]} { set reaches 1; break }
+    }
+    if {$reaches} { lappend nets {*}[get_nets $stem_nets] }
+  }
+  return $nets
+}
+
+proc pins_or_ports {names} {
+  set found {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} { lappend found $pin } else { lappend found [get_ports $name] }
+  }
+  return $found
+}
+
 # Setup is repaired in func mode. The shift paths get hold repair too, so the shift enable is
-# left free at FF.
+# left free for hold.
 if {$corner eq "ss"} {
   # The lane views give their input pins no slew limit, so the library's limit is set on the
   # whole design, with a fifth in hand for the routed wires.
@@ -30,10 +103,28 @@ if {$corner eq "ss"} {
   # leaves by about 50 ps, and hold at SS fell 27 ps short on the padded tree
   # (run T5) where FF was met. Hold is repaired here too, shift paths included.
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+  repair_hold_pass 1
+  set tight [tight_endpoints $tight_setup_ps]
+  set file [open $tight_file w]
+  puts $file [join $tight "\n"]
+  close $file
+  puts "[llength $tight] endpoints with less than $tight_setup_ps ps of setup slack at SS"
 } else {
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+  set file [open $tight_file]
+  set tight [pins_or_ports [split [string trim [read $file]] "\n"]]
+  close $file
+  puts "[llength $tight] endpoints held out of the first hold pass"
+  if {$tight ne ""} { set_false_path -hold -to $tight }
+  # A buffer on an input port's stem delays every path behind it, so the stems of ports that reach
+  # a tight endpoint (the port's net and its buffer's output) are left to the second pass.
+  set held_nets [held_input_stems $tight]
+  puts "[llength $held_nets] input stems held out of the first hold pass"
+  if {$held_nets ne ""} { set_dont_touch $held_nets }
+  repair_hold_pass 1
+  if {$held_nets ne ""} { unset_dont_touch $held_nets }
+  if {$tight ne ""} { unset_path_exceptions -hold -to $tight }
+  repair_hold_pass 0
 }
 
 detailed_placement

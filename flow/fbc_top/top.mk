@@ -166,9 +166,9 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route
 	$(call top_reports,5_1_global_route,$@,)
 
 # TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Run T5
-# took 4: its 20-round global route left 3,176 overflow, and the router was still at 2,711
-# violations after 8 rounds and 75 minutes.
-TOP_DR_END_ITER ?= 4
+# stopped after 4, with 3,859 violations in the crowded strip; from run T6 on the strip has room
+# and the router gets 16.
+TOP_DR_END_ITER ?= 16
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb \
   $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_FILES) $(TOP_TCL),fill $(TOP_FILL_CELLS) rounds $(TOP_DR_END_ITER)))
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route
