@@ -328,25 +328,25 @@ package fbc_ref_pkg;
 
   // Alternating complementary pixels in blocks of four, where the third pixel is a
   // match of length one. The LSB flip keeps the middle pair out of the first pair's
-  // bucket, and the 0x00210000 flip keeps the last pair in it.
+  // bucket, and the 0x00210000 flip keeps the last pair in it. Each block starts on
+  // the complement of the pixel before it and each row is the complement of the row
+  // above, so copies of the tile sent back to back flip every bus bit on every beat.
   function automatic tile_t virus_tile(inout logic [31:0] state);
     /* verilator no_inline_task */
     tile_t tile;
-    logic [31:0] base [4][2];
-    for (int row = 0; row < 4; row++) begin
-      for (int block = 0; block < 2; block++) begin
-        logic [31:0] x;
-        if (row % 2 == 1)
-          x = ~base[row - 1][block] ^ 32'h0100_0100;
-        else
-          x = random_next(state);
-        base[row][block] = x;
-        tile[32*(8*row + 4*block + 0) +: 32] = x;
-        tile[32*(8*row + 4*block + 1) +: 32] = ~x ^ 32'h0000_0001;
-        tile[32*(8*row + 4*block + 2) +: 32] = x;
-        tile[32*(8*row + 4*block + 3) +: 32] = ~x ^ 32'h0021_0001;
-      end
+    logic [255:0] row;
+    logic [31:0] x;
+
+    // Channels of 0x40 to 0x5F or 0xC0 to 0xDF keep the literals long, so the tile
+    // always goes raw and its complementary rows leave on the output bus.
+    for (int channel = 0; channel < 4; channel++)
+      x[8*channel +: 8] = (8'(random_next(state)) & 8'h9F) | 8'h40;
+    for (int block = 0; block < 2; block++) begin
+      row[128*block +: 128] = {~x ^ 32'h0021_0001, x, ~x ^ 32'h0000_0001, x};
+      x ^= 32'h0021_0001;
     end
+    for (int r = 0; r < 4; r++)
+      tile[256*r +: 256] = (r % 2 == 1) ? ~row : row;
     return tile;
   endfunction
 

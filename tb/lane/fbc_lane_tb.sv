@@ -99,6 +99,7 @@ module fbc_lane_tb;
   int      out_stall_burst;
   int      stall_left;
   bit      scramble_config;
+  bit      idle_complement;
   bit      config_force_raw;
   bit      config_literal_only;
   int      reset_left;
@@ -168,12 +169,15 @@ module fbc_lane_tb;
       cfg_literal_only = config_literal_only;
     end
 
-    // Pixel beats, with random data while idle
+    // Pixel beats, with random or complemented data while idle
     in_valid = 1'b0;
     in_last = random_next(random_state)[0];
     in_user = random_next(random_state)[0];
-    for (int word = 0; word < 8; word++)
-      in_data[32*word +: 32] = random_next(random_state);
+    if (idle_complement)
+      in_data = ~in_data;
+    else
+      for (int word = 0; word < 8; word++)
+        in_data[32*word +: 32] = random_next(random_state);
     start = 0;
     if (!rst_n) begin
       input_beat = -1;
@@ -357,12 +361,25 @@ module fbc_lane_tb;
   // lane is full
   task automatic run_workload(bit virus, int count);
     int largest;
+    tile_t copy;
+
+    // In the virus run every lane takes copies of one virus tile. Between its own
+    // tiles this lane sees the other lanes' copies on the broadcast bus, and the
+    // bench drives them as the complement of the beat before.
+    if (virus) begin
+      copy = virus_tile(random_state);
+      idle_complement = 1;
+    end
     for (int n = 0; n < count; n++) begin
       int kind;
-      kind = virus ? KIND_VIRUS : pick_kind(random_state);
-      if (!virus && kind == KIND_VIRUS)
-        kind = KIND_GRADIENT;
-      send(make_tile(kind, random_state), n == 0);
+      if (virus) begin
+        send(copy, n == 0);
+      end else begin
+        kind = pick_kind(random_state);
+        if (kind == KIND_VIRUS)
+          kind = KIND_GRADIENT;
+        send(make_tile(kind, random_state), n == 0);
+      end
     end
     wait_idle();
     largest = 0;
@@ -652,6 +669,7 @@ module fbc_lane_tb;
     stall_left = 0;
     reset_age = 0;
     scramble_config = 0;
+    idle_complement = 0;
     config_force_raw = 0;
     config_literal_only = 0;
     checking = 0;

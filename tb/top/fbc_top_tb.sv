@@ -983,13 +983,23 @@ module fbc_top_tb;
     longint window_beats;
     longint window_cycles;
     longint beats_at_start;
+    tile_t copy;
+
+    // Every lane takes copies of one virus tile, so each input beat is the
+    // complement of the one before
     set_streams(READY_ALWAYS, READY_ALWAYS, 0);
+    if (virus)
+      copy = virus_tile(random_state);
     for (int n = 0; n < count; n++) begin
       int kind;
-      kind = virus ? KIND_VIRUS : pick_kind(random_state);
-      if (!virus && kind == KIND_VIRUS)
-        kind = KIND_SMOOTH;
-      send_tile(make_tile(kind, random_state), n % 64 == 0);
+      if (virus) begin
+        send_tile(copy, n % 64 == 0);
+      end else begin
+        kind = pick_kind(random_state);
+        if (kind == KIND_VIRUS)
+          kind = KIND_SMOOTH;
+        send_tile(make_tile(kind, random_state), n % 64 == 0);
+      end
     end
     while (tiles_in < 64)
       @(posedge clk);
