@@ -32,11 +32,15 @@ set_global_routing_layer_adjustment M8 1.0
 # 15%, M7 at 5%) to 1,803.
 # The router's region adjustment gave these layers negative reductions over
 # the lanes (capacity a hundred times too large), so the layers are set whole.
+# M4 and M6 keep back 5%: they carry the input bus straight along the spine, and with 15% the
+# spine read full at the cuts (88%) and the router spilled about 3,500 of its 4,485 overflow
+# onto the lanes' blocked M6 inside the lanes, which detailed routing left as 330 shorts (run
+# T6). With 5% and 30 rounds the overflow fell to 473, 324 of it inside the lanes.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
 
 set block [ord::get_db_block]
@@ -56,10 +60,10 @@ foreach net [$block getNets] {
 puts "non-default rule taken off $ndr_nets nets"
 
 # Both routes run on through overflow, and the overflow that is left is itself the result, read
-# before detailed routing starts. After the tree a round takes one to three minutes on one
-# thread: 30 rounds took 31 minutes in run T5 and left 885 (1,900 after 5).
+# before detailed routing starts. After the tree a round takes half a minute to three minutes on
+# one thread: 30 rounds took 31 minutes in run T5 and left 885 (1,900 after 5), 25 minutes in T6.
 if {[info exists ::clock_tree_built]} {
-  global_route -congestion_report_file $reports/${stage}_congestion.rpt -congestion_iterations 20 \
+  global_route -congestion_report_file $reports/${stage}_congestion.rpt -congestion_iterations 30 \
     -allow_congestion -verbose
 } else {
   global_route -congestion_report_file $reports/${stage}_congestion.rpt -allow_congestion \
