@@ -297,11 +297,12 @@ is part of the specification.
        than 30 ps from the mean arrival.
      - serious
      - Early leaves are padded with delay buffers on their flops up to the
-       90th percentile of the port registers' arrival. Open: the pad buffers
-       drive their flops with too little strength (104.6 ps of clock-pin
-       slew at TT against 60).
+       90th percentile of the port registers' arrival. Each chain stands at
+       its flops' centre and ends in a BUFx8 (T6). Open: the flow balances
+       the port registers without the lane chains' registers of the west
+       column, which sign-off counts (118 ps from the mean at SS, T6).
      - The clock report of the tree stage (T5: none beyond 30 ps as built)
-       and ``signoff`` clocks.
+       and ``signoff`` clocks (T6).
    * - P12
      - Found at the top's detailed route (T5): mirrored about the y axis,
        the north lanes' M5 pins stood half a pitch off the top's tracks, and
@@ -316,6 +317,38 @@ is part of the specification.
        the distributor and merge stage 2 stand with the tree's delay buffers
        and both corners' hold buffers.
      - serious
-     - Open: the strip needs room for its pins (fewer, stronger pad
-       buffers; the strip's density where the bus rises).
-     - ``signoff`` routing, LVS and DRC of the top (T5).
+     - Hold is repaired with the HB delay cells (2,168 hold cells against
+       4,669), the pad chains are fewer (311 against 637) and placement is
+       routability-driven; the strip's fullest gcell fell from 141% to 95%
+       and the router left none of its violations in the strip's logic (T6).
+     - ``signoff`` routing, LVS and DRC of the top (T5, T6).
+   * - P14
+     - Found at the top's detailed route (T6): with 15% of M4 and M6 kept
+       back, the spine read full and the global route spilled about 3,500
+       overflow onto the lanes' blocked M6, which the router left as 330
+       shorts inside the lanes.
+     - serious
+     - M4 and M6 keep back 5% and the global route gets 30 rounds (overflow
+       4,485 to 473, violations after 16 rounds 394 to 223).
+     - The top's global and detailed route (T6).
+   * - P15
+     - Found at the top's sign-off (T6): about 1,300 cells of the merge
+       stages, left over the south lanes by global placement, are legalized
+       into the spine, 90 um from the rest of their stage; their nets detour
+       around the lanes (100 fF, 2.7 ns of slew) and setup at SS reads
+       -1,683 ps.
+     - serious
+     - Open: such cells go to the strip under their own column before
+       legalization. Moving every cell left over the lanes (2,742) pushed the
+       strip's other nets across the south row (overflow 18,434, T6), so the
+       move must be limited to cells whose nets lie in the strip.
+     - ``signoff`` slack and electrical of the top.
+   * - P16
+     - Found at the top's sign-off (T6): the south pins on M5 beside the
+       first M5 straps and the west pins on M4 beside the via stacks of the
+       M5 strap at x = 0.3 um leave their wires no room (about 60 of the
+       router's 227 markers).
+     - serious
+     - Open: the pins keep the wide-metal spacing from the straps, and the
+       first M5 strap moves off the west edge.
+     - ``signoff`` routing of the top.

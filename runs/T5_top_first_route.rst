@@ -173,11 +173,9 @@ to M4.
 Layout
 ------
 
-.. image:: ../doc/images/fbc_top.png
-
-M2 to M7 of the top's GDS with the lanes' layout (M8 and M9 left out, since
-their straps cover the die). M7 over the south row carries both rows' lane
-outputs down to the strip.
+The picture of T5's GDS (M2 to M7 with the lanes' layout, M8 and M9 left
+out) was replaced by that of T6 in ``doc/images/fbc_top.png``. In both, M7
+over the south row carries both rows' lane outputs down to the strip.
 
 Sign-off run
 ------------

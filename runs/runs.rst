@@ -118,3 +118,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 1,795 (probe), 3,176 (after the tree)
      - 3,859 router (4 rounds); LVS 110 shorts
      - 25,807 cells after repair
+   * - T6
+     - fbc_top, with the lanes of L5
+     - cd350eb, ece7b31
+     - GDS, whole sign-off (open)
+     - +2.6 (repaired, placement parasitics), -1,683 (extracted, SS)
+     - -412,600 (extracted, SS)
+     - +15.0 (SS, repaired); -299 (extracted, SS)
+     - 473 (after the tree)
+     - 223 router (16 rounds); LVS 8 shorts
+     - 21,995 cells after repair (taps aside)

@@ -13,47 +13,48 @@ hardened once and placed eight times in the top `fbc_top`.
 ![fbc_lane after detailed routing (M2 to M9 layers shown, M2 to M6 used), run L3](doc/images/fbc_lane.png)
 
 **Status: the lane is signed off; the top is not.** `fbc_lane` passes its
-whole sign-off run (L5, `SIGNOFF PASS fbc_lane`, run again for T5), with its
-figures recorded in `runs/signoff.csv`. The top has reached GDS and a whole
-sign-off run (T5) at full size, and fails it: its detailed route was stopped
-after 4 rounds with 3,859 violations, mostly in the crowded strip, and the
-shorts this leaves on clock nets dominate its timing, clock and electrical
-misses. Every miss is listed in `signoff/pending` with its figure. The RTL is
-frozen at commit 93fb886, with the outline and pin order in
-`doc/outline.rst`. Figures below come from the runs named, on the commits
-given in `runs/runs.rst`.
+whole sign-off run (L5, run again with the new virus workload in T6,
+`SIGNOFF PASS fbc_lane`), with its figures recorded in `runs/signoff.csv`.
+The top has reached GDS and a whole sign-off run twice at full size (T5, T6)
+and fails it. In T6 its detailed route ended with 223 violations after 16
+rounds (T5: 3,859 after 4), none in the strip's logic, but about 1,300
+merge-stage cells legalized into the spine leave nets that detour around the
+lanes, and these dominate its timing and slew misses. Every miss is listed
+in `signoff/pending` with its figure. The RTL is frozen at commit 93fb886,
+with the outline and pin order in `doc/outline.rst`. Figures below come from
+the runs named, on the commits given in `runs/runs.rst`.
 
-![fbc_top after detailed routing (M2 to M7), run T5](doc/images/fbc_top.png)
+![fbc_top after detailed routing (M2 to M7), run T6](doc/images/fbc_top.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | `SIGNOFF PASS` | PASS, 27 checks | L5 |
+| sign-off, lane | `SIGNOFF PASS` | PASS, 28 checks | L5, T6 |
 | setup, lane | slack >= 0 at 0.943 ns, every mode and corner | +17.8 ps (extracted) | L5 |
 | hold, lane | slack >= 0 | +3.1 ps (FF) | L5 |
-| static drop in a lane | <= 0.3% at virus power | 0.26% (VSS), 0.25% (VDD) | L5 |
+| static drop in a lane | <= 0.3% at virus power | 0.29% (worst rail, new virus workload) | T6 |
 | lane DRC, LVS, routing, slew | clean | clean | L5 |
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
-| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup +13.9 ps, hold -0.8 ps (SS); hold +5.3 ps (FF) | T5 |
-| sign-off, top | `SIGNOFF PASS` | FAIL: routing, LVS, DRC, slack, clocks, electrical open (see `signoff/pending`) | T5 |
-| setup and hold, top (extracted, sign-off) | slack >= 0 | setup -1,046 ps, hold -618 ps (SS), behind shorted clock nets | T5 |
-| top detailed route | no violation | 3,859 violations after 4 rounds (3,029 in the strip) | T5 |
-| top port registers from the mean arrival | within 47 ps (5%) | 26 ps as built (SS, placement parasitics); 579 ps extracted, behind the damaged clock nets | T5 |
+| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup +2.6 ps, hold +15.0 ps (SS); hold +9.4 ps (FF) | T6 |
+| sign-off, top | `SIGNOFF PASS` | not signed off: routing, LVS, DRC, slack, clocks, electrical, IR open (see `signoff/pending`) | T6 |
+| setup and hold, top (extracted, sign-off) | slack >= 0 | setup -1,683 ps, hold -299 ps (SS), behind merge-stage nets that detour around the lanes | T6 |
+| top detailed route | no violation | 223 violations after 16 rounds (65 inside the lanes, 65 at the edge pins, 93 where the centre column meets the spine) | T6 |
+| top port registers from the mean arrival | within 47 ps (5%) | 28 ps as built (SS, placement parasitics, lane chain registers left out); 118 ps extracted, the lane chain registers latest | T6 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
-| top's own logic | about 16,000 cells | 13,292 synthesized, 25,196 after the tree and repair | T1, T4 |
-| SLVT share | <= 32% each level | lane 4.0%, top 6.1% (final databases) | T5 |
+| top's own logic | about 16,000 cells | 13,292 synthesized, 21,995 after the tree and repair, taps aside | T1, T6 |
+| SLVT share | <= 32% each level | lane 4.0%, top 7.4% (final databases) | T5, T6 |
 | scan chains | <= 400 flops | lane 20 of 314 to 315; top 12 of 284 to 285, lane chains 317 at the top | L2, T4 |
 | lane utilization | 58% at start | 58.0% at floorplan, 62% routed | L2, L5 |
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
-| static drop at the top | <= 2.1% at virus power | 2.32% (VSS, at the header SRAM), 2.15% (VDD, at the spine's bus repeaters), fed at the bumps | T5 |
-| channel load at global route | <= 80% of usable tracks | after the tree: spine 88 to 90%, gather channel 91%, strip 84%, centre column 85%, north channel 67%; overflow 3,176 | T5 |
-| virus power over sustained | >= 1.3 | lane 1.254 (14.15 over 11.29 mW); top not measurable from signoff, which counts each lane at its own virus run | T5 |
-| lane power, virus workload | | 14.15 mW at TT | L5 |
-| top power, virus workload | | 146.61 mW at TT, each lane at 14.15 mW | T5 |
+| static drop at the top | <= 2.1% at virus power | 2.67% (VSS, strip under the pixel pins), 2.51% (VDD, the spine's bus repeaters), fed over each bump's pad | T6 |
+| channel load at global route | <= 80% of usable tracks | after the tree: spine 84 to 99%, gather channel 74%, strip 74%, centre column 89%, north channel 76%; overflow 473 | T6 |
+| virus power over sustained | >= 1.3 | lane 1.384 (15.62 over 11.29 mW); top not measurable from signoff, which counts each lane at its own virus run | T6 |
+| lane power, virus workload | | 15.62 mW at TT | T6 |
+| top power, virus workload | | 163.2 mW at TT, each lane at 15.62 mW | T6 |
 | mutants caught | 26 of 30 and 14 of 20 | 49 of 50 at each level | mutant runs, commit 0085604 |
 | line and branch coverage | >= 90% | 100% at both levels | commit 0085604 |
 
@@ -63,31 +64,34 @@ Closed: the specification, interface, outline and review table (`doc/`), the
 reference model, the RTL of both levels (frozen), both self-checking benches
 with mutants and coverage, constraints for both modes, the lane through GDS
 and sign-off, the top's flow through clock trees and repair, the scan shift
-simulation through every chain of both levels, and CI.
+simulation through every chain of both levels, the lane's virus-to-sustained power ratio
+(1.384, T6), and CI.
 
 Open, with their rows in `signoff/pending`:
 
-- The top's detailed route (run T5): the router came down from 31,573
-  violations to 2,137 in 9 rounds at about 12% a round, and the flow stops it
-  after 4 (3,859). Most lie in the strip between x = 215 and 245 um, where
-  the distributor and merge stage 2 stand with the tree's delay buffers and
-  both corners' hold buffers. LVS (110 shorts) and DRC follow from it, and so
-  do the extracted timing (setup -1,046 ps, hold -618 ps at SS), the port
-  skew (579 ps) and the slew misses, all behind shorted or detoured clock
-  nets. The global route after the tree leaves 3,176 overflow, a third of it
-  at the lanes' pins.
-- The top's clock-pin slew: 104.6 ps at TT against 60 at 35 flops, behind
-  the BUFx4 delay buffers that pad early leaves and drive flops over up to
-  84 um.
+- The top's timing, slew and clocks (T6): about 1,300 cells of the merge
+  stages, left over the south lanes by global placement, are legalized into
+  the spine, 90 um from the rest of their stage. Their nets detour around the
+  lanes, with slews up to 2.7 ns, and setup at SS reads -1,683 ps (hold
+  -299 ps, at the lanes' reset). They must go to the strip under their own
+  column before legalization; moving every cell left over the lanes pushed
+  the strip's other nets across the south row, so the move has to be
+  limited to cells whose nets lie in the strip.
+- The top's routing (T6): 223 violations after 16 rounds, 65 on M6 inside
+  the lanes, 65 at the south and west pins beside the first power straps
+  and 93 where the centre column meets the spine. LVS (8 shorts) and DRC
+  follow from them.
+- The port registers of the lanes' scan chains in the west column, which
+  the flow's balancing leaves out and sign-off counts (118 ps from the mean).
 - Repair on global-route parasitics is left out of the top's flow:
   `repair_design` did not pass its first report line in 20 minutes.
-- The static drop at the top, 2.32% on VSS at the header SRAM and 2.15% on
-  VDD at the spine's bus repeaters, against 2.1% (T5, fed at the bumps).
-- The lane's virus-to-sustained power ratio, 1.254 against 1.3 (T5); the
-  top's cannot be read from signoff's power, which counts each lane at its
-  own virus run.
+- The static drop at the top, 2.67% on VSS and 2.51% on VDD against 2.1%
+  with the new virus workload (T6); a wider M8 and M9 took only a tenth of
+  a point off on a trial database.
+- The top's virus-to-sustained power ratio cannot be read from signoff's
+  power, which counts each lane at its own virus run.
 - The own drop check at 1.25 times virus power reads 15.4% on the lane where
-  signoff reads 0.26%; its feed model is suspect and its figures are not
+  signoff reads 0.29%; its feed model is suspect and its figures are not
   taken. The lane's hold margin for flat timing (+3.1 ps against the 8 ps
   aimed at) waits for a clean top.
 
