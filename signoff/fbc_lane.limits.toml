@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 25,000 cells of one lane.
+# Size setting: twice the estimated 25,000 cells of one lane, since synthesis settings alone
+# move the count by half. Synthesized cells are held to 1.5 times this setting.
 cells = 50000
 
 # Core clock, 1.06 GHz at SS 0.63 V 100 C; uncertainty [hold, setup].
@@ -34,3 +35,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_max_tile_interval_cycles"
 max = 40
+
+# Frozen outline: 93.312 x 78.840 um, from 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7357

@@ -1,16 +1,17 @@
 # Turnstone-FBC top level (fbc_top): eight fbc_lane partitions, the south strip and the header SRAM.
-# Times in ns. The outline joins these limits at RTL freeze.
+# Times in ns.
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 16,000 cells of the top level's own logic.
+# Size setting: twice the estimated 16,000 cells of the top level's own logic, since synthesis
+# settings alone move the count by half. Synthesized cells are held to 1.5 times this setting.
 cells = 32000
 
 # Asynchronous inputs (the two resets) are bounded to one core period.
 [timing]
 max_delay_ns = 0.943
 
-# Control clock, 530 MHz, divided from the core clock inside the block.
+# Control clock, 530 MHz: the core clock gated every other cycle inside the block.
 [[timing.clock]]
 name = ["ctl_clk"]
 modes = ["func"]
@@ -76,3 +77,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 6.4
+
+# Frozen outline: 405.216 x 198.180 um, from 58% starting utilization in the lanes and 54% in the strip.
+[[goal]]
+figure = "die_area_um2"
+max = 80306
