@@ -89,6 +89,11 @@ South-edge pins are on M5 and west-edge pins on M4, 0.192 um deep. Each group
 keeps its bits in ascending order, south-edge groups from west to east and
 west-edge groups from south to north.
 
+In run T7 the south pins moved by up to 2.5 um, with their order kept, since
+a pin now keeps the spacing that the M5 table gives the 0.12 um straps over
+the pin's depth (0.072 um) rather than the minimum (0.024 um). In run T6, 37
+pins beside the straps broke M5 spacing in detailed routing.
+
 .. list-table::
    :header-rows: 1
 
@@ -101,19 +106,19 @@ west-edge groups from south to north.
      - ``h_axis_tdata[0:63]``, ``h_axis_tvalid``, ``h_axis_tready``
      - 66
      - x = 9.372
-     - x = 22.188
+     - x = 22.236
    * - south
      - ``m_axis_tdata[0:255]``, ``m_axis_tkeep[0:31]``, ``m_axis_tlast``,
        ``m_axis_tvalid``, ``m_axis_tready``
      - 291
-     - x = 24.204
-     - x = 108.876
+     - x = 24.252
+     - x = 111.228
    * - south
      - ``s_axis_tdata[0:255]``, ``s_axis_tlast``, ``s_axis_tuser``,
        ``s_axis_tvalid``, ``s_axis_tready``
      - 260
-     - x = 185.484
-     - x = 235.692
+     - x = 184.668
+     - x = 236.508
    * - west
      - ``rst_n``, ``ctl_rst_n``, ``ctl_clk_en``
      - 3

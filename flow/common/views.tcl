@@ -6,9 +6,29 @@ set views $::env(BUILD_DIR)/views
 set view $::env(VIEW)
 file mkdir $views
 
+# Abstract: every occupied layer blocked whole, except the top signal layer, which the
+# abstract leaves open and the level above blocks by a routing obstruction of its own. The
+# global router halves the capacity of the layer above a macro's top obstruction, so M7 over a
+# lane blocked on M6 had four tracks a gcell of nine, too few for the lane outputs that cross
+# there: about 500 of them went round by other columns, some 900 um long (run T7). An
+# obstruction of the top's own takes M6 from the router as fully and leaves M7 whole.
 if {$view eq "lef"} {
   read_db $::env(INPUT_DB)
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef.partial
+  set open_layer $::env(VIEW_OPEN_LAYER)
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef.whole
+  set file [open $views/$design.lef.whole]
+  set text [read $file]
+  close $file
+  file delete $views/$design.lef.whole
+  set obs [string first "  OBS" $text]
+  set start [string first "    LAYER $open_layer ;" $text $obs]
+  if {$obs < 0 || $start < 0} { error "no $open_layer obstruction in the abstract" }
+  set end [string first "    LAYER " $text [expr {$start + 10}]]
+  set obs_end [string first "  END" $text $start]
+  if {$end < 0 || $end > $obs_end} { set end $obs_end }
+  set file [open $views/$design.lef.partial w]
+  puts -nonewline $file [string range $text 0 [expr {$start - 1}]][string range $text $end end]
+  close $file
   file rename -force $views/$design.lef.partial $views/$design.lef
   exit
 }

@@ -174,9 +174,10 @@ $(LANE)/6_final.gds: $(LANE)/stamps/6_gds
 # 7 views for the top from the final database: abstract, netlist, parasitics,
 # and Liberty at SS (slow), FF (fast) and TT (typical)
 LANE_VIEW_SOURCE := $(LANE)/6_final.odb
-LANE_VIEW_ENV := $(LANE_ENV) SDC=$(LANE_SDC) INPUT_DB=$(LANE_VIEW_SOURCE) SPEF=$(LANE)/6_final.spef
+LANE_VIEW_ENV := $(LANE_ENV) SDC=$(LANE_SDC) INPUT_DB=$(LANE_VIEW_SOURCE) SPEF=$(LANE)/6_final.spef \
+  VIEW_OPEN_LAYER=M6
 $(eval $(call content_stamp,$(LANE)/stamps/7_views,$(LANE_VIEW_SOURCE) $(LANE)/6_final.spef flow/common/views.tcl \
-  $(LANE_TIMING_FILES) $(TT_LIBS) $(COMMON_TCL) $(PLATFORM_FILES),))
+  $(LANE_TIMING_FILES) $(TT_LIBS) $(COMMON_TCL) $(PLATFORM_FILES),open M6))
 $(LANE)/views/fbc_lane_%.lib: $(LANE)/stamps/7_views
 	$(call run_stage,$(LANE)/logs/7_view_$*.log,env $(LANE_VIEW_ENV) VIEW=$* $(OPENROAD) flow/common/views.tcl)
 $(LANE)/views/fbc_lane.lef: $(LANE)/stamps/7_views
@@ -190,8 +191,9 @@ $(LANE)/views/fbc_lane.spef: $(LANE)/6_final.spef
 lane-clean:
 	rm -rf $(LANE)
 
-# Layout picture for the README, from the final GDS
+# Placement picture for the documents, from the final database
+# LANE_PICTURE_RUN is the run that built the database, which the picture's title names.
+LANE_PICTURE_RUN ?= L5
 .PHONY: lane-picture
-lane-picture: $(LANE)/6_final.gds
-	PICTURE_GDS=$< PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_WIDTH=480 \
-	  PICTURE_PNG=doc/images/fbc_lane.png klayout -zz -r flow/common/picture.py
+lane-picture: $(LANE)/6_final.odb
+	$(PICTURE) placement $< doc/images/fbc_lane_placement.png --run $(LANE_PICTURE_RUN) --width 800

@@ -60,7 +60,9 @@ set m9_offset [expr {fmod($first_bump_x - $m9_pitch / 4.0, $m9_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The first M5 pair stands 1.45 um in from the west edge: at 0.3 um its via stacks left the west
+# pins' M4 wires no room to turn, and 28 pins broke spacing there (run T6).
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.452
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset 1.0

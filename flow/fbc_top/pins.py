@@ -62,7 +62,7 @@ PIN_DEPTH = 0.192
 PIN_HALF_WIDTH = 0.012
 TRACK_OFFSET = 0.012
 
-# Supply straps that reach the die edge on a pin layer; pins keep one spacing away from them
+# Supply straps that reach the die edge on a pin layer
 blocked = {"M4": [], "M5": []}
 for net in block.getNets():
     for swire in net.getSWires():
@@ -76,10 +76,15 @@ for net in block.getNets():
                 blocked["M4"].append((um(box.yMin()), um(box.yMax())))
 
 
+# A pin's wire runs beside a strap for the whole pin depth, so it keeps the spacing that the
+# layer's table gives the strap's width over that run, not the minimum. At the minimum, 37 south
+# pins broke M5 spacing beside the 0.12 um straps (run T6).
 def is_free(layer, centre):
-    space = um(layer.getSpacing())
-    return all(centre + PIN_HALF_WIDTH + space <= low or centre - PIN_HALF_WIDTH - space >= high
-               for low, high in blocked[layer.getName()])
+    for low, high in blocked[layer.getName()]:
+        space = um(layer.getSpacing(dbu(high - low), dbu(PIN_DEPTH)))
+        if not (centre + PIN_HALF_WIDTH + space <= low or centre - PIN_HALF_WIDTH - space >= high):
+            return False
+    return True
 
 
 # Track centres for a group, a fixed number of tracks apart, stepping over blocked tracks

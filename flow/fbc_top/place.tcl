@@ -113,26 +113,117 @@ foreach entry $held {
 }
 puts "[llength $held] lane scan port cells held in the west column"
 
-# Global placement with the spine, the north channel and the west column closed, so the merge
-# stages stay in the strip under their columns and nothing drifts up to the lanes' pins from above. It runs without timing-driven repair, whose buffers for the long lane nets would crowd the
-# strip; repair_design places them along the nets once the channels are open.
-# With about 4,800 fixed cells and the channels closed, the placer stalled at
-# an overflow of 0.47 at a density of 0.70 and diverged at 0.65; at 0.78 it
-# converges. It leaves about 480 cells over the spine, mostly the inverters
-# behind the lane output pins, which stay there beside the pins. Run down to
-# an overflow of 0.03 to clear them, it doubled the wire length.
-foreach box [list $north $west_bottom $west_top] {
-  odb::dbBlockage_create $block {*}$box
+# Merge stages fenced in the strip under their columns
+# Left free, global placement pulled each stage toward the lane outputs at the spine, and about
+# 1,300 of its cells were legalized into the spine, 90 um from the rest of the stage (run T6).
+# A stage is its own registers and the logic that feeds only them, back to the registers, ports
+# and macro pins before it. Its fence takes the upper rows of the strip under the column, next
+# to the gather channel, and leaves the lower rows to the output stage, the distributor and the
+# repair buffers. The fences go again once the stages are placed, so the repair buffers and later
+# stages may use the rows that the stages leave.
+set strip [row_box strip_*]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set fence_rows 21
+proc stops_cone {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isCore] || [$master isSequential] || [$inst isFixed]
+    || [string match TIE* [$master getName]]}]
 }
+set owners [dict create]
+set stage_members [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_merge_(\d)\.} [$inst getName]  -> stage] && [[$inst getMaster] isCore]} {
+    dict lappend stage_members $stage $inst
+  }
+}
+dict for {stage members} $stage_members {
+  set seen [dict create]
+  set nets {}
+  foreach inst $members {
+    if {![[$inst getMaster] isSequential]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set name [$driver getName]
+      if {[dict exists $seen $name] || [stops_cone $driver]} continue
+      dict set seen $name 1
+      dict lappend owners $name $stage
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend nets [$input getNet] }
+      }
+    }
+  }
+}
+dict for {name stages} $owners {
+  if {[llength $stages] == 1 && ![string match u_merge_* $name]} {
+    dict lappend stage_members [lindex $stages 0] [$block findInst $name]
+  }
+}
+
+# Whole placement with the spine, the north channel and the west column closed, so nothing
+# drifts up to the lanes' pins. It runs without timing-driven repair, whose buffers for the long
+# lane nets would crowd the strip; repair_design places them along the nets once the channels
+# are open. With about 4,800 fixed cells and the channels closed, the placer stalled at an
+# overflow of 0.47 at a density of 0.70 and diverged at 0.65; at 0.78 it converges.
 # Routability-driven, the placer spreads the cells where its congestion estimate runs over; on the
 # tree and repair of run T6 the global route's overflow fell from 5,510 to 4,485 and the strip's
 # fullest gcell from 98% to 95%.
+# The fences wait for the second pass: the placer counts a blockage anywhere on the die against
+# every fence, and diverged with the channels closed.
+foreach box [list $north $west_bottom $west_top] {
+  odb::dbBlockage_create $block {*}$box
+}
 global_placement -density 0.78 -routability_driven
 
-
-# Open the channels to the repeaters of the input bus, the lane handshakes and the scan wires
+# Merge stages placed again inside their fences, everything else held where the first pass put
+# it. A second whole pass with the stages held instead diverged: the cells that the first had
+# left in the closed channels could not get out.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
+}
+set held_by_fences {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_by_fences $inst
+  }
+}
+set fenced {}
+dict for {stage members} $stage_members {
+  set lane_box [[$block findInst u_lane_$stage] getBBox]
+  set region [odb::dbRegion_create $block merge_$stage]
+  odb::dbBox_create $region [$lane_box xMin] [expr {[lindex $strip 3] - $fence_rows * $row_height}] \
+    [$lane_box xMax] [lindex $strip 3]
+  set group [odb::dbGroup_create $region merge_$stage]
+  set area 0.0
+  foreach inst $members {
+    $inst setPlacementStatus PLACED
+    $group addInst $inst
+    lappend fenced $inst
+    set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] \
+      * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+  }
+  puts [format "merge stage %d: %d cells, %.1f um2 fenced in %d rows under u_lane_%d" $stage \
+    [llength $members] $area $fence_rows $stage]
+}
+global_placement -density 0.78
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  foreach inst [$group getInsts] { $group removeInst $inst }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+foreach inst $held_by_fences {
+  $inst setPlacementStatus PLACED
 }
 foreach entry $held {
   [lindex $entry 1] setPlacementStatus PLACED
@@ -153,6 +244,13 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 
+# Merge cells left outside the strip
+set outside 0
+foreach inst $fenced {
+  if {[[$inst getBBox] yMax] > [lindex $strip 3]} { incr outside }
+}
+puts "$outside of [llength $fenced] merge-stage cells outside the strip"
+
 # Timing at the slow corner, clocks ideal, in func mode
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
@@ -166,5 +264,29 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3
 sta::redirect_file_end
+
+# M6 closed over the lanes
+# The lane's abstract leaves M6 open, since the router would halve M7 over a block obstructed on
+# M6; the lanes route on M6 and the top may not, so an obstruction of the top's own closes it, as
+# far as the lane's M5 obstruction reaches.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fbc_lane"} continue
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] origin_x origin_y
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[[$box getTechLayer] getName] ne "M5"} continue
+    set x0 [$box xMin]; set x1 [$box xMax]; set y0 [$box yMin]; set y1 [$box yMax]
+    switch [$inst getOrient] {
+      R0 {}
+      MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+      MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+      default { error "[$inst getName]: orientation [$inst getOrient] not handled" }
+    }
+    odb::dbObstruction_create $block $m6 [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
+      [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]
+  }
+}
 
 write_stage_db $::env(TOP_BUILD)/3_3_place.odb
