@@ -111,7 +111,21 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set pad_last_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set port_registers [port_register_names]
+# Every register on a port path, the lane chains' registers in the west column included: the
+# flow's list leaves out the scan ports, but sign-off holds these registers to the mean with the
+# rest, and they arrived last (118 ps after the mean at SS, run T6).
+proc top_port_register_names {} {
+  set names {}
+  foreach inst [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells -flat -trace_arcs enabled] {
+    dict set names [get_name $inst] 1
+  }
+  foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs enabled] {
+    dict set names [get_name $inst] 1
+  }
+  return $names
+}
+set port_registers [top_port_register_names]
+puts "[dict size $port_registers] port registers"
 proc leaf_arrivals {} {
   # leaf net name -> {driver inst, sink arrivals at SS in ps, port register arrivals}
   global port_registers
@@ -236,84 +250,27 @@ foreach iterm $lane_clock_pins {
 
 detailed_placement
 
-# Levels balanced
-# A lane's flops see the clock one lane insertion delay after its clock pin
-# (the lane's own clock report, at SS). The register tree is delayed at its
-# root until the top's registers arrive with the lanes' flops.
-set file [open $::env(LANE_CLOCK_REPORT)]
-set lane_report [read $file]
-close $file
-foreach corner {ss ff} {
-  if {![regexp "$corner: insertion mean (\[0-9.\]+) ps" $lane_report -> lane_insertion($corner)]} {
-    error "no $corner insertion delay in $::env(LANE_CLOCK_REPORT)"
-  }
-}
-
+# Levels balanced, the register tree delayed at its root until the top's registers arrive with
+# the lanes' flops
+source flow/fbc_top/levels.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-
-proc lane_pin_arrival {corner} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach index {0 1 2 3 4 5 6 7} {
-    set arrival [::clock_arrival::at_vertex [lindex [[get_pins u_lane_$index/clk] vertices] 0] rise 1]
-    if {![dict exists $arrival clk $corner]} { error "no clock arrival at u_lane_$index/clk" }
-    lappend times [dict get $arrival clk $corner]
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
-}
-
-proc register_arrival {corner} {
-  return [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e12}]
-}
-
-proc level_gap {} {
-  global lane_insertion
-  estimate_parasitics -placement
-  return [expr {[lane_pin_arrival ss] + $lane_insertion(ss) - [register_arrival ss]}]
-}
-
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+estimate_parasitics -placement
 set gap [level_gap]
 puts [format "lane flops %+.1f ps from the top's registers at SS before balancing" $gap]
-set step 0
-while {abs($gap) > 6.0 && $step < 40} {
-  # The later side gains nothing, the earlier side one more buffer at its root.
-  if {$gap > 0} {
-    set net $clock_net
-    set keep [$block findInst lane_clock_root]
-  } else {
-    set net $clock_net
-    set keep {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "lane_clock_root"} { lappend keep [$iterm getInst] }
-    }
-  }
-  set buffer [odb::dbInst_create $block $delay_master clock_balance_$step]
-  set output [odb::dbNet_create $block clock_balance_${step}_clk]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[lsearch -exact $keep [$iterm getInst]] >= 0} continue
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {int($port_side_x + $step * [ord::microns_to_dbu 1.0])}] [expr {int($spine_y)}]
-  $buffer setPlacementStatus PLACED
+for {set step 0} {abs($gap) > 6.0 && $step < 40} {incr step} {
+  set buffer [add_balance_buffer $gap]
+  estimate_parasitics -placement
   set new_gap [level_gap]
   if {abs($new_gap) >= abs($gap)} {
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} { $iterm disconnect; $iterm connect $net }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    remove_balance_buffer $buffer
+    estimate_parasitics -placement
     set gap [level_gap]
     break
   }
   set gap $new_gap
-  incr step
 }
 
 # Control clock balanced against the core registers
@@ -382,14 +339,14 @@ set text {}
 foreach corner {ss} {
   set lanes [lane_pin_arrival $corner]
   set registers [register_arrival $corner]
+  set insertion [lane_insertion $corner]
   lappend text [format "%s: lane clock pins %.1f ps, lane flops %.1f ps (lane insertion %.1f), top registers %.1f ps, gap %+.1f ps" \
-    $corner $lanes [expr {$lanes + $lane_insertion($corner)}] $lane_insertion($corner) $registers \
-    [expr {$lanes + $lane_insertion($corner) - $registers}]]
+    $corner $lanes [expr {$lanes + $insertion}] $insertion $registers [expr {$lanes + $insertion - $registers}]]
 }
 lappend text [format "control registers %+.1f ps from the core registers at SS, %d delay buffers removed, %d added" \
   [control_gap] $removed_chain $control_step]
 lappend text "$pad_count delay buffers padding early leaves"
-lappend text "$step balance buffers on the register tree"
+lappend text "[balance_chain_length] balance buffers at the roots"
 set file [open $::env(TOP_REPORTS)/4_1_cts_levels.txt w]
 puts $file [join $text "\n"]
 close $file

@@ -3,7 +3,7 @@ source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
-open_top $::env(TOP_BUILD)/5_1_global_route.odb ss
+open_top $::env(TOP_BUILD)/5_1_repair.odb ss
 set reports $::env(TOP_REPORTS)
 
 filler_placement $::env(FILL_CELLS)

@@ -9,14 +9,59 @@ source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
 set corner $::env(REPAIR_CORNER)
+set stage $::env(REPAIR_STAGE)
 open_top $::env(INPUT_DB) $corner
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-set stage [file rootname [file tail $::env(OUTPUT_DB)]]
+# After the tree the wires are estimated from the placement. After global route they are the
+# router's own, and every cell that repair moves or adds is routed again around legalization.
+set on_global_route [expr {$stage ne "4_2"}]
+if {$on_global_route} {
+  source flow/fbc_top/groute_layers.tcl
+  estimate_parasitics -global_routing
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+puts [format "before repair at %s: setup %.1f ps, hold %.1f ps" $corner \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+
+# Levels balanced again on the routed trunk and tree, in a session of its own before repair
+# The lanes' trunk runs 400 um along the spine beside the input bus, and its routes came out
+# longer than the placement's estimate, which put the lanes' flops about 300 ps after the top's
+# registers (lane reset hold -299 ps extracted, run T6). One buffer is put in and measured, then
+# as many more as the gap needs, beside it.
+if {$on_global_route && [info exists ::env(REPAIR_LEVELS)]} {
+  source flow/fbc_top/levels.tcl
+  set gap [level_gap]
+  puts [format "lane flops %+.1f ps from the top's registers at SS on the global route" $gap]
+  set added 0
+  if {abs($gap) > 6.0} {
+    global_route -start_incremental
+    add_level_buffer $gap [incr added]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set one_buffer [expr {abs($gap - [level_gap])}]
+    set gap [level_gap]
+    set more [expr {$one_buffer > 1.0 ? int(round(abs($gap) / $one_buffer)) : 0}]
+    puts [format "one buffer moves the levels %.1f ps, %d more to go" $one_buffer $more]
+    if {$more > 0} {
+      global_route -start_incremental
+      for {set index 0} {$index < $more} {incr index} { add_level_buffer $gap [incr added] }
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set gap [level_gap]
+    }
+  }
+  puts [format "lane flops %+.1f ps from the top's registers with %d level buffers" $gap $added]
+  check_placement -verbose
+  write_stage_db $::env(OUTPUT_DB)
+  exit
+}
 
 # Hold delay cells. The platform's list bars every fractional-drive cell, the HB delay cells
 # with them, so run T5 mended hold with BUFx2 alone: 4,669 of them, 2,062 in front of the input
@@ -31,7 +76,7 @@ set stage [file rootname [file tail $::env(OUTPUT_DB)]]
 # first with the HB cells and those endpoints' hold checks set aside, then every endpoint with
 # BUFx2 alone.
 set tight_setup_ps 200
-set tight_file [file join [file dirname $::env(OUTPUT_DB)] 4_2_tight_setup_ss.txt]
+set tight_file [file join [file dirname $::env(OUTPUT_DB)] ${stage}_tight_setup_ss.txt]
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 proc repair_hold_pass {with_delay_cells} {
@@ -127,8 +172,14 @@ if {$corner eq "ss"} {
   repair_hold_pass 0
 }
 
-detailed_placement
-optimize_mirroring
+if {$on_global_route} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+} else {
+  detailed_placement
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 require_supplies

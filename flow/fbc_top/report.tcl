@@ -7,8 +7,12 @@ set corner $::env(REPORT_CORNER)
 set stage $::env(REPORT_STAGE)
 set reports $::env(TOP_REPORTS)
 open_top $::env(INPUT_DB) $corner
-if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+if {$parasitics eq "groute"} {
+  source flow/fbc_top/groute_layers.tcl
+  estimate_parasitics -global_routing
+} elseif {$parasitics ne "placement"} {
+  read_spef $parasitics
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -22,7 +26,7 @@ report_checks -path_delay [expr {$corner eq "ss" ? "max" : "min"}] -group_path_c
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
   > ${prefix}_check_setup.txt
 sta::redirect_file_begin ${prefix}_summary.txt
-puts "stage $stage, corner $corner, func mode"
+puts "stage $stage, corner $corner, func mode, $parasitics parasitics"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

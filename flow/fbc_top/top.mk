@@ -39,16 +39,17 @@ TOP_TCL := $(COMMON_TCL) flow/common/timing.tcl $(TOP_FLOW)/libs.tcl $(PLATFORM_
 TOP_TIMING_FILES := $(TOP_SDC) $(TOP_LANE_LIB_SS) $(TOP_RAM_LIB)
 TOP_CORNER_FILES := $(TOP_TIMING_FILES) $(TOP_LANE_LIB_FF)
 
-# $(call top_reports,STAGE,DATABASE,SPEF) times a stage at SS and at FF, each in a session of its own
+# $(call top_reports,STAGE,DATABASE,PARASITICS) times a stage at SS and at FF, each in a session of
+# its own, on a SPEF file, on the global route (groute) or, left empty, on the placement
 define top_reports
 $(call run_stage,$(TOP_LOGS)/$(1)_report_ss.log,env $(TOP_ENV) REPORT_CORNER=ss REPORT_STAGE=$(1) INPUT_DB=$(2) \
-	  $(if $(3),SPEF=$(3)) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl)
+	  $(if $(3),PARASITICS=$(3)) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl)
 $(call run_stage,$(TOP_LOGS)/$(1)_report_ff.log,env $(TOP_ENV) REPORT_CORNER=ff REPORT_STAGE=$(1) INPUT_DB=$(2) \
-	  $(if $(3),SPEF=$(3)) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl)
+	  $(if $(3),PARASITICS=$(3)) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl)
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-ir-estimate top-cts top-repair \
-  top-global-route top-detail-route top-final top-gds top-lane-placeholder top-picture
+  top-global-route top-groute-repair top-detail-route top-final top-gds top-lane-placeholder top-picture top-congestion-picture
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pins.odb
@@ -59,6 +60,7 @@ top-ir-estimate: $(TOP_REPORTS)/ir_estimate.rpt
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 top-repair: $(TOP_BUILD)/4_2_repair.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
+top-groute-repair: $(TOP_BUILD)/5_1_repair.odb
 top-detail-route: $(TOP_BUILD)/5_2_detail_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -139,7 +141,7 @@ $(TOP_REPORTS)/ir_estimate.rpt: $(TOP_BUILD)/stamps/3_6_ir_estimate
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/ir_estimate.tcl)
 
 # 4 clock trees balanced against the lanes' insertion delay, and timing repair
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/4_1_cts,$(TOP_BUILD)/3_4_scan_chains.odb $(TOP_FLOW)/cts.tcl \
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/4_1_cts,$(TOP_BUILD)/3_4_scan_chains.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/levels.tcl \
   $(TOP_LANE_CLOCK) $(TOP_CORNER_FILES) $(TOP_TCL),))
 $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 	$(call run_stage,$(TOP_LOGS)/4_1_cts.log,env $(TOP_ENV) LANE_CLOCK_REPORT=$(TOP_LANE_CLOCK) \
@@ -148,28 +150,43 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/4_2_repair,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/repair.tcl \
   $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) $(TOP_TCL),hold $(TOP_HOLD_MARGIN_PS)))
 $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/stamps/4_2_repair
-	$(call run_stage,$(TOP_LOGS)/4_2_repair_ss.log,env $(TOP_ENV) REPAIR_CORNER=ss INPUT_DB=$(TOP_BUILD)/4_1_cts.odb \
+	$(call run_stage,$(TOP_LOGS)/4_2_repair_ss.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=4_2 INPUT_DB=$(TOP_BUILD)/4_1_cts.odb \
 	  OUTPUT_DB=$(TOP_BUILD)/4_2_repair_ss.odb $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
-	$(call run_stage,$(TOP_LOGS)/4_2_repair_ff.log,env $(TOP_ENV) REPAIR_CORNER=ff INPUT_DB=$(TOP_BUILD)/4_2_repair_ss.odb \
+	$(call run_stage,$(TOP_LOGS)/4_2_repair_ff.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=4_2 INPUT_DB=$(TOP_BUILD)/4_2_repair_ss.odb \
 	  OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
 	$(call top_reports,4_2_repair,$@,)
 
 # 5 routing
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_1_global_route,$(TOP_BUILD)/4_2_repair.odb $(TOP_FLOW)/groute.tcl \
-  $(TOP_FLOW)/channels.py $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) $(TOP_TCL),))
+  $(TOP_FLOW)/groute_layers.tcl $(TOP_FLOW)/channels.py $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) $(TOP_TCL),))
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route
 	$(call run_stage,$(TOP_LOGS)/5_1_global_route.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/4_2_repair.odb OUTPUT_DB=$@ \
 	  CLOCK_TREE_BUILT=1 QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(TOP_THREADS) -exit \
 	  $(TOP_FLOW)/groute.tcl)
 	$(call run_stage,$(TOP_LOGS)/5_1_channels.log,$(TOP_OPENROAD_PYTHON) $(TOP_FLOW)/channels.py $@ $(TOP_REPORTS) \
 	  5_1_global_route)
-	$(call top_reports,5_1_global_route,$@,)
+	$(call top_reports,5_1_global_route,$@,groute)
+
+# Repair on the global route's parasitics, SS then FF, with the moved and added cells routed again
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_1_repair,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/repair.tcl \
+  $(TOP_FLOW)/groute_layers.tcl $(TOP_FLOW)/levels.tcl $(TOP_LANE_CLOCK) $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) \
+  $(TOP_TCL),hold $(TOP_HOLD_MARGIN_PS)))
+$(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
+	$(call run_stage,$(TOP_LOGS)/5_1_repair_levels.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=5_1 REPAIR_LEVELS=1 \
+	  LANE_CLOCK_REPORT=$(TOP_LANE_CLOCK) INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb \
+	  OUTPUT_DB=$(TOP_BUILD)/5_1_repair_levels.odb $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
+	$(call run_stage,$(TOP_LOGS)/5_1_repair_ss.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=5_1 \
+	  INPUT_DB=$(TOP_BUILD)/5_1_repair_levels.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ss.odb $(TOP_OPENROAD) \
+	  $(TOP_FLOW)/repair.tcl)
+	$(call run_stage,$(TOP_LOGS)/5_1_repair_ff.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=5_1 \
+	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ss.odb OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
+	$(call top_reports,5_1_repair,$@,groute)
 
 # TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Run T5
-# stopped after 4, with 3,859 violations in the crowded strip; from run T6 on the strip has room
-# and the router gets 16.
-TOP_DR_END_ITER ?= 16
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_detail_route,$(TOP_BUILD)/5_1_global_route.odb \
+# stopped after 4, with 3,859 violations in the crowded strip, and T6 after 16 with 223. The
+# router now runs until it is clean, with 40 rounds as a bound on the time.
+TOP_DR_END_ITER ?= 40
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_detail_route,$(TOP_BUILD)/5_1_repair.odb \
   $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_FILES) $(TOP_TCL),fill $(TOP_FILL_CELLS) rounds $(TOP_DR_END_ITER)))
 $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route
 	$(call run_stage,$(TOP_LOGS)/5_2_detail_route.log,env $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" \
@@ -188,6 +205,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/6_gds
 	  MACRO_LEF="$(TOP_RAM_LEF) $(TOP_LANE_LEF)" MACRO_GDS=$(TOP_LANE_GDS) ALLOW_EMPTY=fakeram7_256x32 \
 	  $(PYTHON_EXE) flow/common/gds.py)
 
-top-picture: $(TOP_BUILD)/6_final.gds
-	PICTURE_GDS=$< PICTURE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp PICTURE_WIDTH=1200 \
-	  PICTURE_HIDE="80 90" PICTURE_PNG=doc/images/fbc_top.png klayout -zz -r flow/common/picture.py
+# Pictures for the documents: the final placement, and the congestion that global route left
+# TOP_PICTURE_RUN is the run that built the databases, which the pictures' titles name. M8 goes
+# to the router with no capacity, so the congestion map reads the signal layers M2 to M7.
+TOP_PICTURE_RUN ?= T6
+top-picture: $(TOP_BUILD)/6_final.odb
+	$(PICTURE) placement $< doc/images/fbc_top_placement.png --run $(TOP_PICTURE_RUN) --width 1400
+
+top-congestion-picture: $(TOP_BUILD)/5_1_global_route.odb
+	$(PICTURE) congestion $< doc/images/fbc_top_congestion.png --run $(TOP_PICTURE_RUN) --width 1400 \
+	  --layers "M2 M3 M4 M5 M6 M7"
+
+include $(TOP_FLOW)/handoff.mk
