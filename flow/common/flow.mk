@@ -8,6 +8,9 @@ OPENROAD_PYTHON := openroad -python -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -Q -T
 PYTHON_EXE ?= python3
 
+# Pictures of a database for the documents, drawn by Qt off screen
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -python -no_splash -exit flow/common/picture.py
+
 export PLATFORM_DIR THREADS
 
 # Liberty by corner, every Vt
