@@ -1,262 +1,346 @@
 Turnstone-FBC integration notes
 ===============================
 
-Turnstone-FBC (``fbc_top``) is a hard block with eight lanes inside it, and
-the chip carries one per GPU memory port. It is delivered as one rectangle of
-about 2:1, estimated at 376 x 188 um until the outline is frozen. Its wide
-streams face the memory fabric on the south edge, and its clock, resets,
-control and test pins are on the west edge. The behaviour at every port, the
-registers and the bitstream are given in *Turnstone-FBC interface*.
+``fbc_top`` is a hard block of 405.216 x 198.180 um (run T4). It holds eight
+copies of the hardened lane ``fbc_lane`` in two rows of four, above a strip of
+top logic along the south edge with the header SRAM at the strip's west end.
+The chip carries one block per GPU memory port. The wide streams face the
+memory fabric on the south edge, and the clock, resets, control and test pins
+are on the west edge. What the ports and registers do is given in
+*Turnstone-FBC interface*, and how the block is built in *Turnstone-FBC
+specification*.
 
-Pins and edges
---------------
+The block is not signed off. The lane passes its own sign-off (runs L5 and
+T6), but the top's run T6 stays open on routing, timing, slew, clocks and
+static drop, as listed under `Open items`_. The hand-off views were last built
+from the final database of run T6, the best routed database so far. Every
+figure below names the run that made it, and ``runs/runs.rst`` gives each
+run's commit.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 10 28 12 28
+Pins
+----
 
-   * - pins
-     - edge
-     - place
-     - clock
-     - budget (max)
-   * - ``h_axis_*`` (66)
-     - south
-     - west end, beside the header SRAM
-     - ``clk``
-     - input 0.38 ns, output 0.425 ns
-   * - ``m_axis_*`` (291)
-     - south
-     - east of ``h_axis``
-     - ``clk``
-     - input 0.38 ns, output 0.425 ns
-   * - ``s_axis_*`` (260)
-     - south
-     - centred under the centre vertical channel (about x = 196 um)
-     - ``clk``
-     - input 0.38 ns, output 0.425 ns
-   * - ``clk``
-     - west
-     - at the spine's height (about y = 100 um)
-     -
-     -
-   * - ``rst_n``, ``ctl_rst_n``
-     - west
-     -
-     - asynchronous
-     - bounded to 0.943 ns
-   * - ``ctl_clk_en``
-     - west
-     -
-     - ``clk``
-     - input 0.38 ns
-   * - ``s_axil_*`` (106)
-     - west
-     -
-     - ``ctl_clk``
-     - 0.95 ns
-   * - ``irq``
-     - west
-     -
-     - ``ctl_clk``
-     - output 0.425 ns
-   * - ``scan_en``, ``scan_in[171:0]``, ``scan_out[171:0]``
-     - west
-     -
-     - ``scan_clk``
-     - 3.0 ns in shift
+Every signal pin sits on the south or the west edge, 0.192 um deep, on M5 at
+the south edge and on M4 at the west edge. Each group keeps its bits in
+ascending order, south groups from west to east in the fabric port's bit
+order and west groups from south to north. The order is frozen with the
+outline, and the fabric side must connect to it as it stands.
+``flow/fbc_top/pin_order.txt`` is the full list, with each pin's edge, index,
+layer and centre. It is written by ``flow/fbc_top/pins.py``, and CI holds the
+placed pins to it.
 
-Positions are estimates on the estimated outline. Minimum delays are 0 on
-every port, and every port is timed with a BUFx4 driver and a 5 fF load.
-Every input goes straight into a register and every output comes from one,
-with no clock gate between the port and its register, so the chip sees a
-register at each pin.
+In run T7 the south pins were placed again with their order kept. They moved
+by up to 2.5 um, so that each pin keeps the wide-metal spacing from the
+0.12 um M5 straps beside it (run T6 had 37 spacing markers there). The
+positions below and in ``pin_order.txt`` are those of T7.
 
-The pixel input assumes an abutting neighbour, which uses at most 380 ps of
-the cycle before the pin. A receiver of ``m_axis`` or ``h_axis`` gets its
-data at least 425 ps before the next edge.
+=====  =======================================================================  =====  =====  ==========  ==========
+edge   pins, in order                                                           count  layer  first (um)  last (um)
+=====  =======================================================================  =====  =====  ==========  ==========
+south  ``h_axis_tdata[0:63]``, ``h_axis_tvalid``, ``h_axis_tready``             66     M5     x 9.372     x 22.236
+south  ``m_axis_tdata[0:255]``, ``m_axis_tkeep[0:31]``, ``m_axis_tlast``,       291    M5     x 24.252    x 111.228
+       ``m_axis_tvalid``, ``m_axis_tready``
+south  ``s_axis_tdata[0:255]``, ``s_axis_tlast``, ``s_axis_tuser``,             260    M5     x 184.668   x 236.508
+       ``s_axis_tvalid``, ``s_axis_tready``
+west   ``rst_n``, ``ctl_rst_n``, ``ctl_clk_en``                                 3      M4     y 43.980    y 44.652
+west   AXI4-Lite in channel order (``aw``, ``w``, ``b``, ``ar``, ``r``),        107    M4     y 44.988    y 80.604
+       then ``irq``
+west   ``scan_in[160:171]``, then ``scan_out[160:171]``                         24     M4     y 80.940    y 88.668
+west   ``clk``                                                                  1      M4     y 104.076   y 104.076
+west   ``scan_en``, ``scan_in[0:159]``, ``scan_out[0:159]``                     321    M4     y 106.092   y 182.892
+=====  =======================================================================  =====  =====  ==========  ==========
 
-Pin order
-~~~~~~~~~
+``clk`` enters at the height of the spine, the channel between the lane
+rows. AXI4-Lite has no ``awprot`` or ``arprot`` input, so the interconnect's
+protection outputs towards this slave are left unconnected.
 
-The exact order and position of every pin are in
-``flow/fbc_top/pin_order.txt``. The file is generated and says so on its
-first line, and it is frozen with the outline at RTL freeze. Along the south
-edge each interface keeps its bits in the fabric port's order, ascending from
-west to east. The fabric side must connect to this order, because the block
-will not change it after the freeze.
+Clocks and modes
+----------------
 
-Clocks
-------
+========  ===================================================  ==================  ==========================================
+clock     source                                               period              clocks
+========  ===================================================  ==================  ==========================================
+clk       port ``clk``                                         0.943 ns, 1.06 GHz  lanes, distributor, merge, header
+ctl_clk   clock gate ``u_ctl_clock_gate`` on ``clk``           1.886 ns, 530 MHz   AXI4-Lite slave, registers, ``irq``
+scan_clk  port ``clk`` in shift mode, asynchronous             10 ns, 100 MHz      every flop, with every clock gate open
+========  ===================================================  ==================  ==========================================
 
-.. list-table::
-   :header-rows: 1
+Every clock has 28 ps of setup and 8 ps of hold uncertainty and 5% OCV on
+cells and nets, closed at SS, 0.63 V, 100 C.
 
-   * - signal
-     - what the chip provides
-   * - ``clk``
-     - The 1.06 GHz core clock (0.943 ns), closed at SS 0.63 V 100 C with
-       28 ps setup and 8 ps hold uncertainty. It must run during both resets.
-   * - ``ctl_clk_en``
-     - The phase of the chip's 530 MHz control clock, from its clock
-       controller, as an ordinary ``clk`` input. It is high for the core cycle
-       that ends one core edge before each control edge, and it must keep
-       running during both resets.
-   * - control clock
-     - The AXI4-Lite master and the receiver of ``irq`` use the 530 MHz clock
-       whose edges ``ctl_clk_en`` marks. The block makes its own ``ctl_clk``
-       from ``clk`` with a clock gate, so both sides share the core clock's
-       root and their paths are synchronous.
-   * - scan clock
-     - In shift mode the tester's 100 MHz clock comes in on ``clk``, with
-       ``scan_en`` at 1. It never runs together with the functional clocks.
+The chip's clock controller owns the phase of its 530 MHz control clock and
+passes it to the block on ``ctl_clk_en``, an ordinary ``clk`` input. It is
+high for the core cycle that ends one core edge before each control edge. A
+port register captures it and opens the clock gate for the next core pulse,
+so the block's ``ctl_clk`` rises on the same edges as the chip's control
+clock, which the AXI4-Lite master and the receiver of ``irq`` use. The func
+SDC defines ``ctl_clk`` as a clock generated at the gate's ``GCLK`` from
+edges 1, 2 and 5 of ``clk``, and gives the AXI4-Lite budgets against it.
+``ctl_clk_en`` must keep running while either reset is asserted. Its capture
+register has no reset, so ``ctl_clk`` keeps running through a core reset, and
+after power-up that register holds a random value for one cycle.
 
-The clock's insertion delay from the ``clk`` pin to the block's registers is
-given by the block's Liberty view. The chip's tree should reach ``clk`` early
-by that amount, as for any hard block.
+The block has two modes, ``func`` and ``shift``, with one SDC each. The only
+value that the SDCs hold by case analysis is ``scan_en``: 0 in ``func``, where
+every scan flop takes its functional input and the clock gates follow their
+enables, and 1 in ``shift``, where every flop takes its scan input and every
+clock gate, the control clock gate included, is held open through its test
+enable. In ``shift`` the tester's 100 MHz clock comes in on ``clk``, and it
+never runs together with the functional clocks. The SRAM's chip enable is held
+low in ``shift`` by the logic, not by the SDC.
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. At SS the registers see the clock about
+540 ps after the pin (run T5), so the chip's tree must reach ``clk`` early by
+about that much for the budgets to hold as given.
 
 Resets
 ------
 
-Both resets are active low and may be asserted and released at any time.
-The block synchronizes both edges of each reset on its own clock, so no
-synchronizer is needed outside.
+``rst_n`` and ``ctl_rst_n`` are active low and may be asserted and released at
+any time. Each passes a two-register synchronizer on its own clock
+(``fbc_sync``, placed in ``rtl/top/fbc_clocks_resets.sv``), so assertion and
+release both act on a clock edge and no synchronizer is needed outside.
 
-.. list-table::
-   :header-rows: 1
+===============  ==========================================  ======================================
+reset            minimum length                              must be running
+===============  ==========================================  ======================================
+``rst_n``        8 ``clk`` cycles                            ``clk``
+``ctl_rst_n``    4 ``ctl_clk`` cycles (8 ``clk`` cycles)     ``clk`` and ``ctl_clk_en``
+===============  ==========================================  ======================================
 
-   * - reset
-     - minimum length
-     - condition
-   * - ``rst_n``
-     - 8 ``clk`` cycles
-     - ``clk`` running
-   * - ``ctl_rst_n``
-     - 4 control cycles (8 ``clk`` cycles)
-     - ``clk`` and ``ctl_clk_en`` running
+Two cycles after ``rst_n`` is sampled low, ``s_axis_tready``,
+``m_axis_tvalid`` and ``h_axis_tvalid`` are 0. The top's units follow one
+cycle later through reset copies of their own, and the lanes two cycles after
+the top. On release the port gate waits for its copy, so no stream port is
+live while the logic behind it is in reset. The specification counts 5 cycles
+for this path against the minimum of 8. Two control cycles after
+``ctl_rst_n`` is sampled low, every AXI4-Lite ready and valid and ``irq`` are
+0, and CTRL and IRQ_ENABLE return to their reset values. Here the count is
+the whole minimum of 4 control cycles, which still leaves two active edges at
+every control register.
 
 At power-up, hold both resets low for at least their minimum lengths with
-``clk`` and ``ctl_clk_en`` running. The core reset alone leaves the control
-side working, so software can read STATUS during it, and the control reset
-alone leaves data traffic running. What each reset does to the ports, and
-when the first transfer may follow, are given in the interface's section
-Resets.
+``clk`` and ``ctl_clk_en`` running. A core reset alone leaves AXI4-Lite
+working (STATUS reads 0x8), and a control reset alone leaves data traffic
+running with CTRL back at 0x1. The first transfer after release may come in
+the first cycle in which the port's ready is high.
 
-AXI4-Lite
----------
+Port budgets
+------------
 
-The slave has 12-bit byte addresses and 32-bit data, and it has no
-``awprot`` or ``arprot`` inputs. They are tied off at integration, which
-means the interconnect's protection outputs towards this slave are left
-unconnected and every access is accepted whatever its protection type.
-Unmapped addresses answer ``SLVERR``.
+These are the maximum delays of ``constraints/fbc_top.func.sdc`` and
+``constraints/fbc_top.shift.sdc``, outside the block and counted from the
+mean clock arrival. An input budget is the time the chip may use before the
+pin, and an output budget the time it needs after the pin before its capture
+edge. Every minimum delay is 0. Every port is timed with a
+``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
 
-Power and bumps
----------------
+========================================================================  ========  =========  =====================
+ports                                                                     clock     direction  max delay
+========================================================================  ========  =========  =====================
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``   clk       in         380 ps
+``s_axis_tready``                                                         clk       out        425 ps
+``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tvalid``, ``m_axis_tlast``   clk       out        425 ps
+``m_axis_tready``, ``h_axis_tready``                                      clk       in         380 ps
+``h_axis_tdata``, ``h_axis_tvalid``                                       clk       out        425 ps
+``ctl_clk_en``                                                            clk       in         380 ps
+``s_axil_*`` inputs                                                       ctl_clk   in         950 ps
+``s_axil_*`` outputs                                                      ctl_clk   out        950 ps
+``irq``                                                                   ctl_clk   out        425 ps
+``scan_in``, ``scan_en`` in func                                          clk       in         380 ps
+``scan_out`` in func                                                      clk       out        425 ps
+``rst_n``, ``ctl_rst_n``                                                  none      in         943 ps from the pin
+every port but the resets, in shift                                       scan_clk  both       3,000 ps
+========================================================================  ========  =========  =====================
 
-Power enters only through bumps. The block expects a 50 um bump array over
-its whole area with VDD and VSS alternating in a checkerboard, centred on the
-die. Chip integration must place the block so that this array falls on the
-chip's 50 um bump grid, and so that every bump carries the rail that the
-block expects. On the estimated outline the array is 8 columns by 4 rows,
-16 bumps a rail, so the block's centre falls midway between four bumps. The
-rail of each bump is given by the power sources in the top's sign-off
-configuration.
+The pixel input's 380 ps assumes an abutting neighbour. The resets feed only
+their synchronizers, so they have no input delay and no hold check. Every
+input goes straight into a register and every output comes from one, with no
+clock gate between.
 
-The block's M8 and M9 carry power only, and each bump feeds the M9 straps
-under its 16 um pad. Static drop inside the block is held to 2.4% per rail at
-power-virus power (0.3% inside a lane and 2.1% from the bumps to the lanes),
-which is 3% at 1.25 times that power. The drop in the chip's own package and
-bump network comes on top of these figures.
+Power
+-----
 
-Header SRAM
------------
+The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
+levels have M1 and M2 rails and M5 and M6 straps, and a lane's M6 straps are
+its supply pins. The top adds M7 straps across the lanes (0.544 um at a
+10.8 um pitch), M8 straps (2.0 um at 8 um) and M9 straps (3.0 um at 10 um),
+as set in ``flow/fbc_top/pdn.tcl``. M8 and M9 carry
+power only, and the grid's pins are its M9 straps.
 
-The header FIFO uses the kit's ``fakeram7_256x32``. Its Liberty is typical
-only, so it carries a 10% derate in the block's timing, and every figure that
-rests on it is an estimate. That covers timing at its pins, its power (taken
-as 4 mW in the drop analysis), and through them the block's Liberty view and
-power figures.
+Power enters only through bumps, in a 50 um array over the whole block with
+VDD and VSS in a checkerboard, so each rail's bumps stand 100 um apart along a
+row. The array is centred on the die, with VDD at the south-west bump. On the
+405.216 x 198.180 um die it is 8 columns by 4 rows, 16 bumps a rail, with
+bump centres at x = 27.608 + 50i and y = 24.090 + 50j um (``i`` 0 to 7, ``j``
+0 to 3). Chip integration must place the block so that these centres fall on
+the chip's 50 um bump grid, each bump with the rail given here, which puts the
+block's centre midway between four bumps. The M9 straps are laid out from the
+bump columns, a quarter of their pitch off each column, so every pad covers
+straps of its own rail.
+
+Each pad is taken as 16 um across. ``scripts/bump_sources.py`` derives the
+feed points of the drop analysis from the power grid database
+(``build/fbc_top/2_2_pdn.odb``). A bump feeds every M9 strap of its own rail
+that its pad covers, at points one strap width apart along the 16 um, which
+is two straps and ten points a bump and 160 points a rail. The script writes
+them into ``signoff/fbc_top.bumps.toml`` and is run again after every grid
+change.
+
+Static drop must stay at or below 3% per rail at 1.25 times the power-virus
+power. Drop is linear in current, so sign-off measures it at the virus power
+itself against 2.4%, shared between the levels as below. The drop in the
+chip's package and bump network comes on top of these figures.
+
+================================  =============  ===============  ================================
+share                             virus power    1.25 x virus     limit held in
+================================  =============  ===============  ================================
+inside a lane                     0.3%           0.375%           ``signoff/fbc_lane.limits.toml``
+top, bumps to lane pins           2.1%           2.625%           ``signoff/fbc_top.limits.toml``
+total per rail                    2.4%           3%               the specification
+================================  =============  ===============  ================================
+
+=========================================  ========================================  =========  ===============
+measured                                   figure                                    limit      run
+=========================================  ========================================  =========  ===============
+sign-off, a lane, at virus power           0.29% on the worse rail                   0.3%       T6 (lane of L5)
+sign-off, top, at virus power              2.51% on VDD, 2.67% on VSS                2.1%       T6
+own check, top alone, 1.25 x virus         3.137% on VDD, 3.327% on VSS              2.625%     drop maps of T6
+own check, a lane alone, 1.25 x virus      2.54 mV on VDD, 2.48 mV on VSS            2.62 mV    drop maps of T6
+own check, lane copies, 1.25 x virus       1.376 to 1.578% on VDD,                   3%         drop maps of T6
+                                           1.410 to 1.701% on VSS
+=========================================  ========================================  =========  ===============
+
+The top's worst VDD point is at the spine's bus repeaters (321.76,
+103.95 um) and its worst VSS point in the strip under the pixel pins (213.35,
+8.64 um). Sign-off took 163.2 mW of virus power at TT for the whole block,
+each lane at its own 15.62 mW (run T6). The own check (``scripts/ir_drop.tcl``,
+``make drop-maps``) scales every instance's virus power by 1.25 and takes
+currents and percentages at the typical corner's 0.70 V. A lane copy's figure
+adds the lane's own drop to the top's drop at that copy's pins. Its top figures
+agree with sign-off's scaled by 1.25, and the maps are in ``runs/drop_maps_T6.rst``.
+
+Figures that rest on the SRAM model
+-----------------------------------
+
+The header FIFO uses the kit's ``fakeram7_256x32``, whose Liberty is typical
+only. Both SDCs give it a 10% derate in place of the 5% OCV, and it is
+counted as 4 mW (5 mW at 1.25 times) in the drop analysis. Every figure that
+includes it is therefore an estimate: the top's setup and hold slack, the
+block's virus and sustained power (163.2 and 147.5 mW, run T6) and every top
+and lane-copy drop figure above. The kit has no layout for the SRAM, so the
+hand-off GDS holds it as an empty cell, which the chip must fill.
 
 Test
 ----
 
-The block has 172 scan chains (20 for each lane, bits ``20k`` to ``20k + 19``
-for lane ``k``, and 12 for the top's own logic in bits 160 to 171), each of
-400 flops or fewer. Every scan flop inverts the value it shifts, so a pattern
-comes out inverted once per flop it has passed. In shift mode every clock
-gate is open and the SRAM is disabled.
-
-The header SRAM is not in the chains, and the block has no memory test of
-its own. In function only header records reach it, and their bits 31:16 are
-always 0, so a march test of the array (such as the sequences discussed in
-the paper "Single-Ended SRAM with High Test Coverage and Short Test Time",
-Section II-B) cannot be applied through the ports. How the array is tested is
-for chip integration to decide.
-
-Power figures
--------------
-
-.. note::
-
-   To be filled from ``runs/``. Each figure names the run that made it, and
-   the figures rest on the SRAM estimate above.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - value
-     - run
-   * - sustained power, whole block
-     - (to be filled)
-     - (to be filled)
-   * - power-virus power, whole block
-     - (to be filled)
-     - (to be filled)
-   * - virus over sustained (at least 1.3)
-     - (to be filled)
-     - (to be filled)
-   * - power-virus power, one lane
-     - (to be filled)
-     - (to be filled)
-   * - worst static drop, VDD, at 1.25 times virus power
-     - (to be filled)
-     - (to be filled)
-   * - worst static drop, VSS, at 1.25 times virus power
-     - (to be filled)
-     - (to be filled)
+The block has 172 scan inputs and 172 outputs, each chain of 400 flops or
+fewer. Bits ``20k`` to ``20k + 19`` are lane ``k``'s chains and bits 160 to
+171 the top's own. At the top the chains are 284 to 317 stages long, and all
+172 shift on the final database of run T6. ASAP7's scan flop has only a QN
+output, so every flop inverts the bit that it shifts. The SRAM is in no chain
+and has no memory test in the block. Only header records reach it, with bits
+31:16 always 0, so a test such as those in *Single-Ended SRAM with High Test
+Coverage and Short Test Time*, Section II-B, cannot reach it through the
+ports, and chip integration decides how the array is tested.
 
 Hand-off views
 --------------
 
-The Makefile builds every view below for ``fbc_top`` from a clean checkout.
-None of them is committed.
+``make handoff`` writes the views into ``build/handoff/`` from the top's
+final database ``build/fbc_top/6_final.odb``, which make rebuilds first if
+any of its inputs have changed. Given as an absolute path, ``HANDOFF_SOURCE``
+lies outside the top's rules, and the database is taken as it stands::
 
-.. list-table::
-   :header-rows: 1
+    make handoff
+    make handoff HANDOFF_SOURCE=$PWD/build/fbc_top
 
-   * - view
-     - content
-   * - GDS
-     - The full layout, lanes and SRAM included.
-   * - LEF
-     - The abstract with the outline, signal pins, routing obstructions on
-       M1 to M7 and supply pins on M9.
-   * - Liberty
-     - Timing views at the slow, typical and fast corners, written one
-       corner at a time.
-   * - netlist
-     - The final Verilog netlists of the top and of the lane.
-   * - SPEF
-     - Extracted parasitics of the top and of the lanes.
-   * - SDC
-     - The constraints for ``func`` and ``shift``.
+``HANDOFF_DIR`` moves the output folder and ``HANDOFF_THREADS`` (default 2)
+sets each OpenROAD session's threads. The whole target took about a minute
+and a half on the database of run T6. None of the views is committed.
 
-Not yet signed off
-------------------
+==========================================================  ==================================================  =================
+file                                                        view                                                corner
+==========================================================  ==================================================  =================
+``fbc_top.gds``                                             layout with the lanes merged in, SRAM empty
+``fbc_top.lef``                                             abstract with outline, pins and obstructions
+``fbc_top.v``                                               netlist, lanes and SRAM as instances, no fill,
+                                                            decap or taps
+``fbc_top_slow.lib``                                        timing model, func mode                             SS, 0.63 V, 100 C
+``fbc_top_typical.lib``                                     timing model, func mode                             TT, 0.70 V, 25 C
+``fbc_top_fast.lib``                                        timing model, func mode                             FF, 0.77 V, 0 C
+``fbc_top_slow.spef``, ``_typical.spef``, ``_fast.spef``    parasitics of the top level                         one each
+``fbc_top.func.sdc``, ``fbc_top.shift.sdc``                 constraints of each mode
+``manifest.txt``                                            each file with its corner and source, the
+                                                            database's digest and the commit
+==========================================================  ==================================================  =================
 
-.. note::
+Each timing model is written in an OpenROAD session of its own with only its
+corner loaded, because with several corners loaded every model gets the slow
+clock-to-output, which would hide hold misses at the chip. The models are for
+``func`` only. Their sessions leave out the SDC's driving cell, so every arc
+starts at the pin and the chip adds its own driver once. The arcs carry the
+block's own clock latency from the ``clk`` pin. For example, the
+clock-to-output of ``m_axis_tvalid`` at 1.44 fF is 993 ps at SS, 791 ps at TT
+and 683 ps at FF (run T6).
 
-   To be filled with what the last sign-off run left open, each item with its
-   figure and the run that gave it.
+``ctl_clk`` is generated inside the block on a clock gate, and a model keeps
+only clocks defined on a port, so the AXI4-Lite and ``irq`` arcs relate to
+``clk`` through the gate. These are two-cycle paths, launched and captured on
+the control clock's edges that ``ctl_clk_en`` marks, and the chip must time
+them that way (a setup multiplier of 2 on ``clk``, with the hold check on the
+launch edge).
+
+The kit has one set of extraction rules, so the three SPEF files hold the same
+extraction under three names. Flat timing of the whole block also needs the
+lane's netlist and parasitics from ``build/fbc_lane/views/`` (``make
+lane-views``).
+
+The SDC files are copies of ``constraints/fbc_top.func.sdc`` and
+``constraints/fbc_top.shift.sdc``. They source the sign-off tool's
+``/opt/signoff/sdc.tcl``, which finds the mean clock arrival on the loaded
+layout and places the port budgets there. An integrator therefore needs that
+file, or an SDC with the arrival resolved into plain delays, which ``make
+handoff`` does not write.
+
+Open items
+----------
+
+These stand in ``signoff/pending`` and in the README, each with the run that
+measured it. The top is not signed off until one whole run passes at every
+level with the project's own checks.
+
+======================  ===============  ===========================================================================
+item                    run              figure
+======================  ===============  ===========================================================================
+routing                 T6               223 violations after 16 rounds, 227 markers at sign-off: 65 on M6 inside
+                                         the lanes, 37 at the south pins, 28 at the west pins and 93 where the
+                                         centre column meets the spine. The south pins (T7) and the first M5 strap
+                                         (now 1.452 um from the west edge) have since moved for the pin markers,
+                                         and no route of them is recorded yet.
+LVS, DRC                T6               8 shorts, VDD and VSS each to a bus net. 6 deck rules fail on 164 of 820
+                                         windows, at the remaining violations.
+setup and hold          T6               Extracted, setup -1,683 ps (2,050 endpoints) and hold -299 ps (the lanes'
+                                         reset) at SS. About 1,300 merge-stage cells were legalized into the spine,
+                                         and their nets detour around the lanes. On placement parasitics setup was
+                                         +2.6 ps and hold +15.0 ps at SS, +9.4 ps at FF.
+clocks                  T6               Port registers up to 118 ps from the mean arrival at SS (453 of 1,010
+                                         beyond 47 ps), latest at the lane chains' registers in the west column,
+                                         which the flow leaves out of its balancing.
+slew and capacitance    T6               969 pins over the 320 ps slew limit (worst 2.716 ns) and 11 over the
+                                         capacitance limit (worst 101 fF), on the merge-stage nets in the spine.
+                                         Repair on global-route parasitics is left out of the flow.
+static drop             T6               2.51% on VDD and 2.67% on VSS against 2.1% at virus power. Widening M9
+                                         to 4 um and M8 to 3 um took 0.1 point off on the database of T5.
+own drop check          drop maps, T6    3.137% on VDD and 3.327% on VSS at the top against 2.625%, at 1.25 times
+                                         virus power.
+flat timing             T6, L5           In func, setup -1,707.5 ps and hold -316.4 ps at SS, -1,135.5 and
+                                         -353.7 ps at FF. The lane's hold margin for flat timing is +3.1 ps
+                                         against the 8 ps aimed at (L5).
+power ratio, top        T6               163.183 over 147.543 mW, 1.106, but sign-off counts each lane at its own
+                                         virus run in both workloads, so the ratio does not measure them. The lane
+                                         passes at 1.384.
+scan shift, top         T6               Passes, 172 of 172 chains, on a database whose routing is not clean.
+sign-off record                          ``runs/signoff.csv`` gets the top's row only from a passing run.
+======================  ===============  ===========================================================================
