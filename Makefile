@@ -14,6 +14,7 @@ include flow/common/flow.mk
 include flow/fbc_lane/lane.mk
 -include flow/fbc_top/top.mk
 include ci.mk
+include flow/common/workloads.mk
 include flow/common/own_checks.mk
 
 # Whole sign-off of every level, then the project's own checks. The top's run

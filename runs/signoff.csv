@@ -9,7 +9,7 @@ fbc_lane,excepted_endpoints,0
 fbc_lane,exceptions,2
 fbc_lane,hold_slack_ns,0.003086
 fbc_lane,period_ns,0.943
-fbc_lane,power_mw,15.6166
+fbc_lane,power_mw,15.7224
 fbc_lane,setup_slack_ns,0.017806
 fbc_lane,synth_cells,27203
 fbc_lane,timed_endpoints,25868

@@ -24,8 +24,8 @@ def power_mw(path):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("virus", type=Path, help="report.json of the run with +test=virus")
-parser.add_argument("sustained", type=Path, help="report.json of the run with +test=sustained")
+parser.add_argument("virus", type=Path, help="report.json of the virus workload's run")
+parser.add_argument("sustained", type=Path, help="report.json of the sustained workload's run")
 args = parser.parse_args()
 
 virus_name, virus = power_mw(args.virus)

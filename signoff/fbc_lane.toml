@@ -6,9 +6,10 @@ design = "designs/fbc_lane.json"
 # runs take longer than the tools' default time-outs.
 patience = 3
 
-# Power workload; -D workload=test=sustained gives the sustained figure
+# Power workload, replayed from the vectors of model/gen_workloads.py;
+# -D "workload=test=sustained +vectors=tests/cases/power_sustained" gives the sustained figure
 [vars]
-workload = "test=virus"
+workload = "test=virus +vectors=tests/cases/power_virus"
 
 [files]
 synth = "build/fbc_lane/1_synth.v"
@@ -47,7 +48,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location after placement; the RTL ties scan_out low"
 
-# Power over the steady part of the virus run, between the figures that the bench prints
+# Power over the steady part of the workload's run, between the figures that the bench prints
 [power]
 workload = "$workload"
 from_ns = "steady_start_ns"

@@ -4,9 +4,10 @@ include = ["signoff/fbc_top.limits.toml", "signoff/fbc_top.bumps.toml"]
 design = "designs/fbc_top.json"
 patience = 4
 
-# Power workload; -D workload=test=sustained gives the sustained figure
+# Power workload, replayed from the vectors of model/gen_workloads.py;
+# -D "workload=test=sustained +vectors=tests/cases/power_sustained" gives the sustained figure
 [vars]
-workload = "test=virus"
+workload = "test=virus +vectors=tests/cases/power_virus"
 
 [files]
 synth = "build/fbc_top/1_synth.v"
@@ -60,7 +61,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched by location after placement; the RTL ties scan_out low"
 
-# Power over the steady part of the virus run, between the figures that the bench prints
+# Power over the steady part of the workload's run, between the figures that the bench prints
 [power]
 workload = "$workload"
 from_ns = "steady_start_ns"

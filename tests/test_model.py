@@ -12,6 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import fbc_model as model  # noqa: E402
 import gen_cases  # noqa: E402
+import gen_workloads  # noqa: E402
 import tiles  # noqa: E402
 
 
@@ -444,3 +445,31 @@ def test_vectors_decode(name):
         if control & 2:
             assert fields["raw"]
     assert outputs == []
+
+
+# Power workloads
+
+def test_workloads_up_to_date():
+    assert gen_workloads.main(["--check"]) == 0
+
+
+def test_workload_check_fails_on_bad_file(tmp_path):
+    assert gen_workloads.main(["--dir", str(tmp_path)]) == 0
+    assert gen_workloads.main(["--check", "--dir", str(tmp_path)]) == 0
+
+    target = tmp_path / "power_virus.in.hex"
+    lines = target.read_text().splitlines()
+    lines[2] = lines[3]
+    target.write_text("\n".join(lines) + "\n")
+    assert gen_workloads.main(["--check", "--dir", str(tmp_path)]) == 1
+
+    assert gen_workloads.main(["--check", "--dir", str(tmp_path / "missing")]) == 1
+
+
+def test_virus_flips_the_input_bus():
+    beats = [int(line, 16) for line in (gen_workloads.CASES_DIR / "power_virus.in.hex").read_text().splitlines()
+             if not line.startswith("//")]
+    full = (1 << 256) - 1
+    flips = sum(a ^ b == full for a, b in zip(beats, beats[1:]))
+    assert flips == len(beats) - 1 - (len(beats) // 4 - 1) // gen_workloads.POLARITY_TILES
+

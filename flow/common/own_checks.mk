@@ -56,18 +56,25 @@ own-vt-share-lane:
 own-vt-share-top:
 	$(call own_step,vt-share-top,openroad -python -no_splash -exit scripts/vt_share.py fbc_top $(OWN_TOP_DB))
 
-# The virus figure comes from the main sign-off run, the sustained one from a power run of its own
-# once the final database exists.
-own_power_ratio = if [ -f $(BUILD)/$(1)/6_final.odb ]; then \
-  $(OWN_SIGNOFF) signoff/$(1).toml --only power -D workload=test=sustained \
-    --out $(BUILD)/signoff-runs/power-sustained-$(1) || true; fi; \
-  python3 scripts/power_ratio.py $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff-runs/power-sustained-$(1)/report.json
+# The virus figures come from the main sign-off runs, the sustained ones from power runs of their own
+# once the final database exists. The old report goes first, so a run that fails leaves none.
+own_sustained_power = $(if $(WORKLOAD_sustained),,$(error flow/common/workloads.mk is not included)) \
+  rm -f $(BUILD)/signoff-runs/power-sustained-$(1)/report.json; \
+  if [ -f $(BUILD)/$(1)/6_final.odb ]; then \
+  $(OWN_SIGNOFF) signoff/$(1).toml --only power -D "workload=$(WORKLOAD_sustained)" \
+    --out $(BUILD)/signoff-runs/power-sustained-$(1) || true; fi
 
 own-power-ratio-lane:
-	$(call own_step,power-ratio-lane,$(call own_power_ratio,fbc_lane))
+	$(call own_step,power-ratio-lane,$(call own_sustained_power,fbc_lane); \
+	  python3 scripts/power_ratio.py $(BUILD)/signoff/fbc_lane/report.json \
+	    $(BUILD)/signoff-runs/power-sustained-fbc_lane/report.json)
 
-own-power-ratio-top:
-	$(call own_step,power-ratio-top,$(call own_power_ratio,fbc_top))
+# Signoff counts every lane of the top at the lane's virus run in both workloads, so the top's
+# ratio puts each lane back at the lane's own run of the same workload.
+own-power-ratio-top: own-power-ratio-lane
+	$(call own_step,power-ratio-top,$(call own_sustained_power,fbc_top); \
+	  python3 scripts/power_ratio_top.py $(BUILD)/signoff/fbc_top $(BUILD)/signoff-runs/power-sustained-fbc_top \
+	    $(BUILD)/signoff/fbc_lane $(BUILD)/signoff-runs/power-sustained-fbc_lane)
 
 # The top's run adds the lane's drop to its own, so the lane goes first.
 own-ir-drop-lane:
@@ -75,6 +82,15 @@ own-ir-drop-lane:
 
 own-ir-drop-top: own-ir-drop-lane
 	$(call own_step,ir-drop-top,env LEVEL=fbc_top IR_DB=$(OWN_TOP_DB) $(OWN_OPENROAD) scripts/ir_drop.tcl)
+
+# Drop maps of the top and of each lane copy from the two analyses, named after the databases' runs:
+# make drop-maps DROP_RUN=T6 DROP_LANE_RUN=L5
+.PHONY: drop-maps
+drop-maps: own-ir-drop-top
+	@test -n "$(DROP_RUN)" -a -n "$(DROP_LANE_RUN)" || \
+	  { echo "FAIL  drop-maps: name the databases' runs, DROP_RUN=Tn DROP_LANE_RUN=Ln"; exit 1; }
+	python3 scripts/drop_maps.py --lane $(OWN_OUT)/ir/fbc_lane --top $(OWN_OUT)/ir/fbc_top \
+	  --run $(DROP_RUN) --lane-run $(DROP_LANE_RUN) --images doc/images/drop --table runs/drop_maps_$(DROP_RUN).rst
 
 own-flat-timing:
 	$(call own_step,flat-timing,sta -no_splash -exit scripts/flat_timing.tcl)
@@ -99,9 +115,22 @@ own-bad-scan-shift:
 own-bad-vt-share:
 	$(call own_step,bad-vt-share,$(call own_expect_fail,python3 scripts/vt_share.py bad tests/cases/vt_share_bad.v,vt-share))
 
+# The top's script must also fail on a ratio under 1.3, a missing instance table, lane runs of the
+# other workload and a missing report.
+OWN_BAD_RATIO := tests/cases/power_ratio_top_bad
+OWN_BAD_RATIO_TOP := $(OWN_BAD_RATIO)/top_virus $(OWN_BAD_RATIO)/top_sustained
+
 own-bad-power-ratio:
 	$(call own_step,bad-power-ratio,$(call own_expect_fail,python3 scripts/power_ratio.py \
-	  tests/cases/power_ratio_bad_virus.json tests/cases/power_ratio_bad_sustained.json,power-ratio))
+	  tests/cases/power_ratio_bad_virus.json tests/cases/power_ratio_bad_sustained.json,power-ratio); \
+	  $(call own_expect_fail,python3 scripts/power_ratio_top.py $(OWN_BAD_RATIO_TOP) \
+	    $(OWN_BAD_RATIO)/lane_virus $(OWN_BAD_RATIO)/lane_sustained,power-ratio-top-low); \
+	  $(call own_expect_fail,python3 scripts/power_ratio_top.py $(OWN_BAD_RATIO)/top_virus_no_table \
+	    $(OWN_BAD_RATIO)/top_sustained $(OWN_BAD_RATIO)/lane_virus $(OWN_BAD_RATIO)/lane_sustained,power-ratio-top-table); \
+	  $(call own_expect_fail,python3 scripts/power_ratio_top.py $(OWN_BAD_RATIO_TOP) \
+	    $(OWN_BAD_RATIO)/lane_sustained $(OWN_BAD_RATIO)/lane_virus,power-ratio-top-swapped); \
+	  $(call own_expect_fail,python3 scripts/power_ratio_top.py $(OWN_BAD_RATIO_TOP) \
+	    $(OWN_BAD_RATIO)/lane_virus $(OWN_BAD_RATIO)/missing,power-ratio-top-missing))
 
 own-bad-ir-drop:
 	$(call own_step,bad-ir-drop,$(call own_expect_fail,env LEVEL=fbc_lane IR_DB=$(OWN_BAD_LANE_DB) \

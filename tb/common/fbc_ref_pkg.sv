@@ -230,9 +230,10 @@ package fbc_ref_pkg;
   endfunction
 
   // Compare the reference with a case written by the Python model. Returns the
-  // number of differences and prints the first few.
-  localparam int CASE_TILES = 64;
-  localparam int CASE_BEATS = 256;
+  // number of differences and prints the first few. The power workloads' vectors
+  // use the same files and are the largest.
+  localparam int CASE_TILES = 512;
+  localparam int CASE_BEATS = 2048;
 
   function automatic int compare_case(string name, logic [31:0] meta [4],
                                       logic [255:0] inputs [CASE_BEATS],

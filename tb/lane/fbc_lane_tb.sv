@@ -7,6 +7,7 @@ module fbc_lane_tb;
 
   localparam int WINDOW_DEPTH = 16;
   localparam int CHAINS = 20;
+  localparam int LANES = 8;
 
   // Tiles reach a lane 32 beats apart at the top, so the bench never starts one sooner
   localparam int TILE_SPACING = 32;
@@ -57,6 +58,7 @@ module fbc_lane_tb;
 
   // Run settings
   string test_name;
+  string vectors;
   int seed;
   real period_ns;
   logic [31:0] random_state;
@@ -92,6 +94,11 @@ module fbc_lane_tb;
   int      input_beat;
   send_t   input_tile;
   longint  last_start;
+
+  // Replay of a workload's whole input stream as lane 0 sees it on the broadcast bus
+  bit      replaying;
+  int      stream_beat;
+  int      stream_beats;
 
   // Knobs set by the test sequence
   int      in_gap_percent;
@@ -181,6 +188,8 @@ module fbc_lane_tb;
     start = 0;
     if (!rst_n) begin
       input_beat = -1;
+    end else if (replaying) begin
+      drive_stream(start);
     end else if (input_beat >= 0) begin
       if (!chance(in_gap_percent)) begin
         in_valid = 1'b1;
@@ -227,6 +236,34 @@ module fbc_lane_tb;
     end
     if (ready_after_valid && out_valid !== 1'b1)
       out_ready = 1'b0;
+  endtask
+
+  // Every beat of the stream is on the bus, and tiles n mod 8 = 0 are this lane's.
+  // The top holds the stream at such a tile while the lane is not ready.
+  task automatic drive_stream(output bit start);
+    int tile;
+    int row;
+    bit own;
+    start = 0;
+    if (stream_beat >= stream_beats)
+      return;
+    tile = stream_beat / 4;
+    row = stream_beat % 4;
+    own = tile % LANES == 0;
+    in_data = case_beat(stream_beat);
+    in_last = row == 3;
+    in_user = row == 0 && case_user(tile);
+    if (own && row == 0 && (in_ready !== 1'b1 || !checking))
+      return;
+    if (own) begin
+      in_valid = 1'b1;
+      if (row == 0) begin
+        input_tile.tile = case_tile(tile);
+        input_tile.user = case_user(tile);
+        start = 1;
+      end
+    end
+    stream_beat++;
   endtask
 
   // Check what the lane shows for the same edge
@@ -358,19 +395,27 @@ module fbc_lane_tb;
   endfunction
 
   // Sustained workloads: report the largest interval between tile starts once the
-  // lane is full
+  // lane is full. With +vectors the lane takes its share of the workload's stream.
   task automatic run_workload(bit virus, int count);
     int largest;
     tile_t copy;
 
-    // In the virus run every lane takes copies of one virus tile. Between its own
-    // tiles this lane sees the other lanes' copies on the broadcast bus, and the
-    // bench drives them as the complement of the beat before.
-    if (virus) begin
+    if (vectors != "") begin
+      load_vectors();
+      stream_beat = 0;
+      replaying = 1;
+      while (stream_beat < stream_beats)
+        @(posedge clk);
+      replaying = 0;
+      count = start_cycles.size();
+    end else if (virus) begin
+      // Every lane takes copies of one virus tile. Between its own tiles this
+      // lane sees the other lanes' copies on the broadcast bus, and the bench
+      // drives them as the complement of the beat before.
       copy = virus_tile(random_state);
       idle_complement = 1;
     end
-    for (int n = 0; n < count; n++) begin
+    for (int n = 0; n < count && vectors == ""; n++) begin
       int kind;
       if (virus) begin
         send(copy, n == 0);
@@ -643,6 +688,43 @@ module fbc_lane_tb;
     wait_idle();
   endtask
 
+  function automatic logic [255:0] case_beat(int n);
+    return case_inputs[n];
+  endfunction
+
+  function automatic tile_t case_tile(int n);
+    tile_t tile;
+    for (int b = 0; b < 4; b++)
+      tile[256*b +: 256] = case_inputs[4*n + b];
+    return tile;
+  endfunction
+
+  function automatic bit case_user(int n);
+    return case_controls[n][0];
+  endfunction
+
+  // Workload vectors, checked against the reference before they are sent
+  task automatic load_vectors();
+    foreach (case_meta[i])
+      case_meta[i] = '1;
+    $readmemh({vectors, ".meta.hex"}, case_meta);
+    $readmemh({vectors, ".in.hex"}, case_inputs);
+    $readmemh({vectors, ".ctl.hex"}, case_controls);
+    $readmemh({vectors, ".out.hex"}, case_outputs);
+    $readmemh({vectors, ".hdr.hex"}, case_headers);
+    errors += compare_case(vectors, case_meta, case_inputs, case_controls, case_outputs, case_headers);
+    if (errors == 0 && int'(case_meta[2]) != WINDOW_DEPTH)
+      fail($sformatf("%s was written for WINDOW_DEPTH %0d", vectors, case_meta[2]));
+    stream_beats = 4 * int'(case_meta[0]);
+    for (int n = 0; n < int'(case_meta[0]) && errors == 0; n++)
+      if (case_controls[n][2:1] != 2'b00)
+        fail($sformatf("%s tile %0d asks for force_raw or literal_only", vectors, n));
+    if (errors == 0 && int'(case_meta[0]) < 6 * LANES)
+      fail($sformatf("%s has too few tiles for a steady window", vectors));
+    if (errors > 0)
+      finish_run();
+  endtask
+
   initial begin
     rst_n = 1'b0;
     in_valid = 1'b0;
@@ -670,6 +752,9 @@ module fbc_lane_tb;
     reset_age = 0;
     scramble_config = 0;
     idle_complement = 0;
+    replaying = 0;
+    stream_beat = 0;
+    stream_beats = 0;
     config_force_raw = 0;
     config_literal_only = 0;
     checking = 0;
@@ -683,6 +768,8 @@ module fbc_lane_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained";
+    if (!$value$plusargs("vectors=%s", vectors))
+      vectors = "";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h9E37_79B9 ^ 32'(seed);

@@ -115,6 +115,7 @@ module fbc_top_tb;
 
   // Run state
   string       test_name;
+  string       vectors;
   int          seed;
   real         period_ns;
   logic [31:0] random_state;
@@ -977,7 +978,8 @@ module fbc_top_tb;
 
   // Runs
 
-  // Full input and outputs never stalled, measured over the steady part
+  // Full input and outputs never stalled, measured over the steady part. With
+  // +vectors the tiles come from the workload's vector files instead.
   task automatic run_workload(bit virus, int count);
     longint window_start;
     longint window_beats;
@@ -990,9 +992,13 @@ module fbc_top_tb;
     set_streams(READY_ALWAYS, READY_ALWAYS, 0);
     if (virus)
       copy = virus_tile(random_state);
+    if (vectors != "")
+      load_vectors(count);
     for (int n = 0; n < count; n++) begin
       int kind;
-      if (virus) begin
+      if (vectors != "") begin
+        send_tile(case_tile(n), case_user(n));
+      end else if (virus) begin
         send_tile(copy, n % 64 == 0);
       end else begin
         kind = pick_kind(random_state);
@@ -1674,6 +1680,37 @@ module fbc_top_tb;
     write_register(ADDR_CTRL, 32'h1);
   endtask
 
+  function automatic tile_t case_tile(int n);
+    tile_t tile;
+    for (int b = 0; b < 4; b++)
+      tile[256*b +: 256] = case_inputs[4*n + b];
+    return tile;
+  endfunction
+
+  function automatic bit case_user(int n);
+    return case_controls[n][0];
+  endfunction
+
+  // Workload vectors, checked against the reference before they are sent
+  task automatic load_vectors(output int count);
+    foreach (case_meta[i])
+      case_meta[i] = '1;
+    $readmemh({vectors, ".meta.hex"}, case_meta);
+    $readmemh({vectors, ".in.hex"}, case_inputs);
+    $readmemh({vectors, ".ctl.hex"}, case_controls);
+    $readmemh({vectors, ".out.hex"}, case_outputs);
+    $readmemh({vectors, ".hdr.hex"}, case_headers);
+    errors += compare_case(vectors, case_meta, case_inputs, case_controls, case_outputs, case_headers);
+    if (errors == 0 && int'(case_meta[2]) != WINDOW_DEPTH)
+      fail($sformatf("%s was written for WINDOW_DEPTH %0d", vectors, case_meta[2]));
+    count = int'(case_meta[0]);
+    for (int n = 0; n < count && errors == 0; n++)
+      if (case_controls[n][2:1] != 2'b00)
+        fail($sformatf("%s tile %0d asks for force_raw or literal_only", vectors, n));
+    if (errors > 0)
+      finish_run();
+  endtask
+
   task automatic finish_run();
     $display("tiles %0d in, %0d out (%0d raw, %0d beats), %0d headers, %0d cycles", tiles_in, tiles_out,
              raw_out, beats_out, headers_out, cycle);
@@ -1795,6 +1832,8 @@ module fbc_top_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "sustained";
+    if (!$value$plusargs("vectors=%s", vectors))
+      vectors = "";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = 32'h85EB_CA6B ^ 32'(seed);
