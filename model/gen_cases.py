@@ -309,25 +309,31 @@ def run_case(name):
     return entries, window_depth, stream
 
 
-def hex_file(name, kind, layout, words, digits):
-    lines = [BANNER, f"// {name} {kind}: {layout}"]
+def hex_file(name, kind, layout, words, digits, banner=BANNER):
+    lines = [banner, f"// {name} {kind}: {layout}"]
     lines += [f"{word:0{digits}x}" for word in words]
     return "\n".join(lines) + "\n"
 
 
-def case_files(name):
-    entries, window_depth, stream = run_case(name)
-    inputs = [beat for pixels, _ in entries for beat in beats_from_tile(pixels)]
+# The five files of a run: its tiles and controls in, and what the model sent out
+def stream_files(name, tiles_in, controls, window_depth, stream, banner=BANNER):
+    inputs = [beat for pixels in tiles_in for beat in beats_from_tile(pixels)]
     outputs = [(int(last) << 288) | (keep << 256) | data for data, keep, last in stream.m_axis]
     return {
         f"{name}.meta.hex": hex_file(name, "meta", "tiles, m_axis beats, WINDOW_DEPTH",
-                                     [len(entries), len(outputs), window_depth], 8),
-        f"{name}.in.hex": hex_file(name, "in", "s_axis_tdata, four beats per tile", inputs, 64),
+                                     [len(tiles_in), len(outputs), window_depth], 8, banner),
+        f"{name}.in.hex": hex_file(name, "in", "s_axis_tdata, four beats per tile", inputs, 64, banner),
         f"{name}.ctl.hex": hex_file(name, "ctl", "bit 0 tuser, bit 1 force_raw, bit 2 literal_only",
-                                    [control for _, control in entries], 8),
-        f"{name}.out.hex": hex_file(name, "out", "{3'b000, tlast, tkeep, tdata}", outputs, 73),
-        f"{name}.hdr.hex": hex_file(name, "hdr", "{index, record}", stream.h_axis, 16),
+                                    controls, 8, banner),
+        f"{name}.out.hex": hex_file(name, "out", "{3'b000, tlast, tkeep, tdata}", outputs, 73, banner),
+        f"{name}.hdr.hex": hex_file(name, "hdr", "{index, record}", stream.h_axis, 16, banner),
     }
+
+
+def case_files(name):
+    entries, window_depth, stream = run_case(name)
+    return stream_files(name, [pixels for pixels, _ in entries], [control for _, control in entries],
+                        window_depth, stream)
 
 
 def all_files():
