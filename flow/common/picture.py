@@ -468,6 +468,13 @@ def congestion():
             layer = obstruction.getTechLayer()
             if layer is not None and layer.getName() in blocked:
                 blocked[layer.getName()] |= inside
+    # The top's own routing obstructions, such as M6 over the lanes, count the same way.
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        layer = box.getTechLayer()
+        if layer is not None and layer.getName() in blocked:
+            blocked[layer.getName()] |= numpy.outer((centres_y > box.yMin()) & (centres_y < box.yMax()),
+                                                    (centres_x > box.xMin()) & (centres_x < box.xMax()))
     lower_x, upper_x = numpy.array(xs[:-1]), numpy.array(xs[1:])
     lower_y, upper_y = numpy.array(ys[:-1]), numpy.array(ys[1:])
     for net in block.getNets():
@@ -519,7 +526,7 @@ def congestion():
     entries = [(colour, f"{text} ({counts[text]:,} gcells)", "fill") for _, colour, text in BINS]
     entries += [(NO_TRACKS[0], f"{NO_TRACKS[1]} ({counts[NO_TRACKS[1]]:,})", "fill"),
                 ("#000000", f"gcell over capacity on one of these layers ({int(overflow.sum()):,})", "line"),
-                ("#303030", "macro, its obstructed layers left out", "line")]
+                ("#303030", "macro, its obstructed layers and the top's obstructions over it left out", "line")]
     if len(regions) > 1:
         entries.append(("#101010", "row region", "dash"))
 
