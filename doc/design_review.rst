@@ -298,9 +298,9 @@ is part of the specification.
      - serious
      - Early leaves are padded with delay buffers on their flops up to the
        90th percentile of the port registers' arrival. Each chain stands at
-       its flops' centre and ends in a BUFx8 (T6). Open: the flow balances
-       the port registers without the lane chains' registers of the west
-       column, which sign-off counts (118 ps from the mean at SS, T6).
+       its flops' centre and ends in a BUFx8 (T6). From T7 the padding counts
+       every port register, the lane chains' registers of the west column
+       included (1,063, was 671), as sign-off does.
      - The clock report of the tree stage (T5: none beyond 30 ps as built)
        and ``signoff`` clocks (T6).
    * - P12
@@ -338,10 +338,11 @@ is part of the specification.
        around the lanes (100 fF, 2.7 ns of slew) and setup at SS reads
        -1,683 ps.
      - serious
-     - Open: such cells go to the strip under their own column before
-       legalization. Moving every cell left over the lanes (2,742) pushed the
-       strip's other nets across the south row (overflow 18,434, T6), so the
-       move must be limited to cells whose nets lie in the strip.
+     - Each stage (its registers and the logic that feeds only them) is
+       placed again inside a fence of 21 strip rows under its column, with
+       everything else held; all 8,550 merge cells lie in the strip (T7).
+       Moving every cell left over the lanes instead (2,742) had pushed the
+       strip's other nets across the south row (overflow 18,434, T6).
      - ``signoff`` slack and electrical of the top.
    * - P16
      - Found at the top's sign-off (T6): the south pins on M5 beside the
@@ -349,6 +350,40 @@ is part of the specification.
        M5 strap at x = 0.3 um leave their wires no room (about 60 of the
        router's 227 markers).
      - serious
-     - Open: the pins keep the wide-metal spacing from the straps, and the
-       first M5 strap moves off the west edge.
+     - The pins keep the spacing that the M5 table gives a 0.12 um strap
+       over the pin depth (0.072 um), and the first M5 pair stands 1.452 um
+       in from the west edge (T7).
      - ``signoff`` routing of the top.
+   * - P17
+     - Found at the top's global route (T7): over a lane the router saw four
+       or five free M7 tracks in each gcell of nine with no net crossing,
+       since it halves the layer above a block's top obstruction, and the
+       lane's abstract blocked M6. About 500 lane outputs went round by
+       other columns, up to 900 um.
+     - serious
+     - The lane's abstract leaves M6 open and the top closes M6 over each
+       lane by an obstruction of its own (overflow 75 to 0, setup on the
+       router's parasitics -1,241 to +4.2 ps, T7).
+     - The top's global route and its timing reports (T7), ``signoff``
+       routing and slack of the top.
+   * - P18
+     - Found at the top's sign-off (T6): the global route's reports read the
+       placement's estimate (+2.8 ps) where the router's own parasitics read
+       -1,738 ps and extraction -1,683 ps, so the flow judged routes on
+       figures that did not hold.
+     - serious
+     - The reports of a routed stage read the router's parasitics, and the
+       stage ``5_1_repair`` balances the clock levels and repairs slew,
+       setup and hold on them before detailed routing (T7).
+     - The top's global-route and repair reports, ``signoff`` slack.
+   * - P19
+     - Found at the top's sign-off (T6): the lanes' reset missed hold by
+       299 ps; the lanes' trunk and the register tree's root, both long
+       nets, were routed round congested spine segments and came out far
+       slower than estimated.
+     - serious
+     - The register tree's root chain steps down the west column to the
+       strip, and the levels are balanced again on the global route (one
+       buffer beside the earlier root moved them 15.9 ps, T7).
+     - ``signoff`` slack of the top (hold at the lanes' reset).
+

@@ -588,7 +588,11 @@ Routing by level
 
 Lanes route signals on M1 to M6 and have their power pins on M6. The top
 routes signals to M7, so M7 over both rows belongs to the top, and M8 and M9
-carry power only.
+carry power only. The lane's abstract blocks M1 to M5 whole and leaves M6 to
+an obstruction that the top draws over each lane. Both close M6 to the top's
+router equally, but the global router halves the capacity of the layer above
+a block's own top obstruction, and with M6 in the abstract it read four M7
+tracks a gcell over the lanes instead of nine (run T7).
 
 Routes follow the data. The input bus leaves the distributor, rises through
 the centre channel and runs along the spine on M4 and M6, where every lane
@@ -610,6 +614,27 @@ register tree, balanced so that the control registers arrive with the core
 registers they exchange data with. Both balances are made at SS with that
 corner alone loaded, because with a second corner in the session the
 generated ``ctl_clk`` takes the slow corner's latency at the fast one too.
+
+Merge placement
+~~~~~~~~~~~~~~~
+
+Each merge stage stands in the strip under its own column. Its cells are its
+registers (549 at most, 200 um2) and the logic that feeds only them, back to
+the registers, ports and lane pins before it (about 1,800 gates, 147 um2), so
+a stage takes about 350 um2. The strip has 37 rows (9.99 um) over a column's
+93.3 um, and the stage is fenced into the upper 21 rows, next to the gather
+channel, at 70% of their area. The lower 16 rows, 1,710 um2 along the whole
+strip, are left to the output stage, the distributor, the header logic and
+the repair buffers, which take about 840 um2 of them.
+
+The wires follow the stage. A column's two lanes send 2 x 272 output wires
+down on M7 over the south lane, 42% of its 1,300 M7 tracks after the straps
+(93.3 um at 0.064 um, less the 0.544 um straps every 5.4 um). The chain's
+bus of about 270 wires runs west through the strip and the gather channel
+on M4 and M6, which give 2 x 10 um of 0.048 and 0.064 um tracks, about 360
+tracks a channel, and the column drops cross the gather channel on M5 and
+M7. On the global route of run T7 no gcell of the strip or the gather
+channel was over capacity.
 
 SRAM placement
 ~~~~~~~~~~~~~~

@@ -174,7 +174,7 @@ Layout
 ------
 
 The picture of T5's GDS (M2 to M7 with the lanes' layout, M8 and M9 left
-out) was replaced by that of T6 in ``doc/images/fbc_top.png``. In both, M7
+out) was replaced by that of T6, and that by the pictures of T7. In T5 and T6, M7
 over the south row carries both rows' lane outputs down to the strip.
 
 Sign-off run

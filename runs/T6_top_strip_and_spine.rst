@@ -141,10 +141,10 @@ via stacks under the VSS strap at x = 0.3 um.
 Layout
 ------
 
-.. image:: ../doc/images/fbc_top.png
-
-M2 to M7 of the top's GDS with the lanes' layout (M8 and M9 left out, since
-their straps cover the die).
+The picture of T6's GDS (M2 to M7 with the lanes' layout) showed little more
+than a solid overlay and was replaced by the placement and congestion
+pictures of run T7 (``doc/images/fbc_top_placement.png``,
+``doc/images/fbc_top_congestion.png``).
 
 Sign-off
 --------

@@ -128,3 +128,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 473 (after the tree)
      - 223 router (16 rounds); LVS 8 shorts
      - 21,995 cells after repair (taps aside)
+   * - T7
+     - fbc_top, with the lanes of L5 (abstract with M6 open)
+     - 26e3b47, a6f7e02
+     - detailed route (not finished)
+     - +15.8 (repaired, placement parasitics); -1.9 (global route's parasitics, after repair on them)
+     - -2.4 (global route's parasitics)
+     - +16.6 (SS), +2.2 (FF), global route's parasitics
+     - 0 (after the tree and after repair)
+     - 10,153 router after 5 rounds
+     - 22,508 cells after repair (taps aside)

@@ -10,50 +10,58 @@ order on a 256-bit AXI4-Stream output, with a 64-bit header stream kept in a
 built in ASAP7 for 1.06 GHz at SS, 0.63 V, 100 C: the lane `fbc_lane` is
 hardened once and placed eight times in the top `fbc_top`.
 
-![fbc_lane after detailed routing (M2 to M9 layers shown, M2 to M6 used), run L3](doc/images/fbc_lane.png)
+![fbc_lane placement by unit, run L5](doc/images/fbc_lane_placement.png)
 
 **Status: the lane is signed off; the top is not.** `fbc_lane` passes its
-whole sign-off run (L5, run again with the new virus workload in T6,
-`SIGNOFF PASS fbc_lane`), with its figures recorded in `runs/signoff.csv`.
-The top has reached GDS and a whole sign-off run twice at full size (T5, T6)
-and fails it. In T6 its detailed route ended with 223 violations after 16
-rounds (T5: 3,859 after 4), none in the strip's logic, but about 1,300
-merge-stage cells legalized into the spine leave nets that detour around the
-lanes, and these dominate its timing and slew misses. Every miss is listed
-in `signoff/pending` with its figure. The RTL is frozen at commit 93fb886,
+whole sign-off run again on the replayed virus vectors (run T7, `SIGNOFF
+PASS fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`.
+The top's last whole sign-off run (T6) is open on routing, IR, DRC, LVS,
+slack, clocks and electrical, and every miss is listed in `signoff/pending`
+with its figure. Run T7 removed the causes of T6's timing misses before
+routing: every merge-stage cell now stands in the strip under its own
+column, and M7 over the lanes is no longer halved by the global router, so
+the global route has no overflow and meets timing on its own parasitics
+(setup -1.9 ps and hold +16.6 ps at SS, hold +2.2 ps at FF, after the new
+repair stage on those parasitics; T6's route read -1,738 ps and -337 ps).
+T7's detailed route had not finished when its figures below were taken (see
+`runs/T7_top_merge_fences_and_open_m6.rst`), so the top's extracted timing,
+routing, DRC and LVS still stand at T6. The RTL is frozen at commit 93fb886,
 with the outline and pin order in `doc/outline.rst`. Figures below come from
 the runs named, on the commits given in `runs/runs.rst`.
 
-![fbc_top after detailed routing (M2 to M7), run T6](doc/images/fbc_top.png)
+![fbc_top placement by unit and region after repair on the global route, run T7](doc/images/fbc_top_placement.png)
+
+![fbc_top global-route congestion, run T7](doc/images/fbc_top_congestion.png)
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | `SIGNOFF PASS` | PASS, 28 checks | L5, T6 |
+| sign-off, lane | `SIGNOFF PASS` | PASS, 28 checks (replayed virus vectors) | L5, T7 |
 | setup, lane | slack >= 0 at 0.943 ns, every mode and corner | +17.8 ps (extracted) | L5 |
 | hold, lane | slack >= 0 | +3.1 ps (FF) | L5 |
-| static drop in a lane | <= 0.3% at virus power | 0.29% (worst rail, new virus workload) | T6 |
+| static drop in a lane | <= 0.3% at virus power | 0.286% VDD, 0.281% VSS (virus vectors) | T7 |
 | lane DRC, LVS, routing, slew | clean | clean | L5 |
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
-| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup +2.6 ps, hold +15.0 ps (SS); hold +9.4 ps (FF) | T6 |
+| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup +15.8 ps, hold +13.5 ps (SS); hold +3.4 ps (FF) | T7 |
+| setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -1.9 ps, hold +16.6 ps (SS); hold +2.2 ps (FF); before repair +4.2 and +12.9 ps (T6's route: -1,738 and -337 ps) | T7 |
 | sign-off, top | `SIGNOFF PASS` | not signed off: routing, LVS, DRC, slack, clocks, electrical, IR open (see `signoff/pending`) | T6 |
 | setup and hold, top (extracted, sign-off) | slack >= 0 | setup -1,683 ps, hold -299 ps (SS), behind merge-stage nets that detour around the lanes | T6 |
-| top detailed route | no violation | 223 violations after 16 rounds (65 inside the lanes, 65 at the edge pins, 93 where the centre column meets the spine) | T6 |
-| top port registers from the mean arrival | within 47 ps (5%) | 28 ps as built (SS, placement parasitics, lane chain registers left out); 118 ps extracted, the lane chain registers latest | T6 |
+| top detailed route | no violation | T6: 223 violations after 16 rounds; T7: 10,153 after 5 rounds when this was recorded, mostly M2 and M4 in the strip (the router's own counts) | T6, T7 |
+| top port registers from the mean arrival | within 47 ps (5%) | T7 tree pads all 1,063 port registers, lane chain registers included (26.1 ps in the flow's report of the 671 others); 118 ps extracted in T6, the lane chain registers latest | T6, T7 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
-| top's own logic | about 16,000 cells | 13,292 synthesized, 21,995 after the tree and repair, taps aside | T1, T6 |
+| top's own logic | about 16,000 cells | 13,292 synthesized, 22,508 after the tree and repair, taps aside | T1, T7 |
 | SLVT share | <= 32% each level | lane 4.0%, top 7.4% (final databases) | T5, T6 |
 | scan chains | <= 400 flops | lane 20 of 314 to 315; top 12 of 284 to 285, lane chains 317 at the top | L2, T4 |
 | lane utilization | 58% at start | 58.0% at floorplan, 62% routed | L2, L5 |
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
-| static drop at the top | <= 2.1% at virus power | 2.67% (VSS, strip under the pixel pins), 2.51% (VDD, the spine's bus repeaters), fed over each bump's pad | T6 |
-| channel load at global route | <= 80% of usable tracks | after the tree: spine 84 to 99%, gather channel 74%, strip 74%, centre column 89%, north channel 76%; overflow 473 | T6 |
-| virus power over sustained | >= 1.3 | lane 1.384 (15.62 over 11.29 mW); top not measurable from signoff, which counts each lane at its own virus run | T6 |
-| lane power, virus workload | | 15.62 mW at TT | T6 |
+| static drop at the top | <= 2.1% at virus power | 2.67% (VSS, strip under the pixel pins), 2.51% (VDD, the spine's bus repeaters), fed over each bump's pad; the own check at 1.25 times reads 3.327% and 3.137% against 2.625%, and every lane copy with the top's drop at its pins 1.701% at most against 3% (`runs/drop_maps_T6.rst`) | T6 |
+| channel load at global route | <= 80% of usable tracks | after the tree: strip 43 to 63%, gather channel 17 to 37%, spine 59 to 61%, north channel 17 to 50%, centre column 42%, M7 over each south lane 41 to 42%; overflow 0 | T7 |
+| virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW, replayed vectors); top 1.446 with each lane at its own workload's power (`scripts/power_ratio_top.py` on T6's reports, before the vectors) | T7, T6 |
+| lane power, virus workload | | 15.72 mW at TT (replayed vectors) | T7 |
 | top power, virus workload | | 163.2 mW at TT, each lane at 15.62 mW | T6 |
 | mutants caught | 26 of 30 and 14 of 20 | 49 of 50 at each level | mutant runs, commit 0085604 |
 | line and branch coverage | >= 90% | 100% at both levels | commit 0085604 |
@@ -63,37 +71,53 @@ the runs named, on the commits given in `runs/runs.rst`.
 Closed: the specification, interface, outline and review table (`doc/`), the
 reference model, the RTL of both levels (frozen), both self-checking benches
 with mutants and coverage, constraints for both modes, the lane through GDS
-and sign-off, the top's flow through clock trees and repair, the scan shift
-simulation through every chain of both levels, the lane's virus-to-sustained power ratio
-(1.384, T6), and CI.
+and sign-off, the top's flow through clock trees, repair, global route and
+repair on the global route's parasitics, the scan shift simulation through
+every chain of both levels, the lane's virus-to-sustained power ratio (1.431
+on the replayed vectors, T7), the virus and sustained vectors with their
+generator, the own drop check and the drop maps (`runs/drop_maps_T6.rst`),
+the hand-off views (`make handoff`), the integration notes
+(`doc/integration.rst`), and CI.
+
+Closed at their cause in run T7, to be confirmed by the top's next whole
+sign-off run:
+
+- The merge stages stand in the strip under their columns (all 8,550 cells;
+  T6 had about 1,300 in the spine, behind -1,683 ps of setup).
+- M7 over the lanes keeps its capacity at global route: the lane's abstract
+  leaves M6 open and the top closes it by its own obstruction (overflow 0,
+  T6 473; no lane output routed round another column).
+- The global route's timing is read on its own parasitics and repaired there
+  (setup -1.9 ps, hold +16.6 ps at SS, hold +2.2 ps at FF), with the clock
+  levels balanced again (the lanes' reset hold of T6 came from the trunk's
+  and the register tree's routes).
+- The tree pads every port register, the lanes' chain registers included.
+- The south pins keep the straps' wide-metal spacing, and the first M5 pair
+  stands clear of the west pins.
 
 Open, with their rows in `signoff/pending`:
 
-- The top's timing, slew and clocks (T6): about 1,300 cells of the merge
-  stages, left over the south lanes by global placement, are legalized into
-  the spine, 90 um from the rest of their stage. Their nets detour around the
-  lanes, with slews up to 2.7 ns, and setup at SS reads -1,683 ps (hold
-  -299 ps, at the lanes' reset). They must go to the strip under their own
-  column before legalization; moving every cell left over the lanes pushed
-  the strip's other nets across the south row, so the move has to be
-  limited to cells whose nets lie in the strip.
-- The top's routing (T6): 223 violations after 16 rounds, 65 on M6 inside
-  the lanes, 65 at the south and west pins beside the first power straps
-  and 93 where the centre column meets the spine. LVS (8 shorts) and DRC
-  follow from them.
-- The port registers of the lanes' scan chains in the west column, which
-  the flow's balancing leaves out and sign-off counts (118 ps from the mean).
-- Repair on global-route parasitics is left out of the top's flow:
-  `repair_design` did not pass its first report line in 20 minutes.
+- The top's detailed route of T7 converges slowly: 39,791 violations after
+  the first round and 10,153 after five (T6: 19,241 and 840), most of them
+  M2 and M4 shorts and end-of-line spacing on the lower layers. The strip is
+  filled unevenly: under column 0 the output stage, merge stage 0 and the
+  header logic fill 90 to 100% of the rows in 10 um bins, and at x = 130 to
+  150 um 97 to 99%, while the east half stays at 25 to 60%. A fence of 28
+  rows made the strip's M2 worse at global route (927 gcells over 90%
+  against 638), so the next step is to give the output stage and merge
+  stage 0 more of the strip than column 0's width. Until the route is clean,
+  the top's extracted timing, slew, clocks, DRC and LVS stand at T6.
 - The static drop at the top, 2.67% on VSS and 2.51% on VDD against 2.1%
-  with the new virus workload (T6); a wider M8 and M9 took only a tenth of
-  a point off on a trial database.
-- The top's virus-to-sustained power ratio cannot be read from signoff's
-  power, which counts each lane at its own virus run.
-- The own drop check at 1.25 times virus power reads 15.4% on the lane where
-  signoff reads 0.29%; its feed model is suspect and its figures are not
-  taken. The lane's hold margin for flat timing (+3.1 ps against the 8 ps
-  aimed at) waits for a clean top.
+  (T6); M5 straps at half the pitch changed the early estimate by 0.01
+  point, and a wider M8 and M9 took a tenth of a point off on a trial
+  database of T5.
+- The top's virus-to-sustained ratio on the replayed vectors, and the flat
+  timing, drop and scan checks on the final database, wait for T7's route.
+  So does the lane's hold margin for flat timing: the lane holds +3.1 ps at
+  FF alone (L5), where flat timing has read hold inside a block 4 to 6 ps
+  worse than alone.
+- Where the centre column meets the spine, T6's router left 93 violations;
+  T7's global route has no overflow there, and its detailed route will tell.
 
 ## Building and testing
 
@@ -106,7 +130,11 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to
 |---|---|
 | `make ci` | the test command: benches and mutants at both levels, the lane through placement, `--early` at both levels, the floorplan and scan target checker, the model's tests |
 | `make lane-place`, `make lane-final`, `make lane-views` | the lane through placement, to its final database and GDS, and its views for the top |
-| `make top-place`, `make top-congestion`, `make top-cts`, `make top-global-route`, `make top-final`, `make top-gds` | the top through placement and a congestion probe, its clock trees and repair, global and detailed route, and its GDS |
+| `make top-place`, `make top-congestion`, `make top-cts`, `make top-global-route`, `make top-groute-repair`, `make top-final`, `make top-gds` | the top through placement and a congestion probe, its clock trees and repair, global route and repair on its parasitics, detailed route, and its GDS |
+| `make handoff` | the top's hand-off views in `build/handoff/` (see `doc/integration.rst`) |
+| `make lane-picture`, `make top-picture`, `make top-congestion-picture` | placement by unit and region, and the global route's congestion, into `doc/images/` |
+| `make vectors`, `make activity-virus`, `make activity-sustained` | the virus and sustained vectors in `tests/cases/`, and activity files from the top bench replaying them |
+| `make drop-maps DROP_RUN=Tn DROP_LANE_RUN=Ln` | per-rail drop maps of the top and of every lane copy at 1.25 times virus power |
 | `make signoff` | every level's whole sign-off run and the project's own checks |
 | `python3 -m pytest tests` | the reference model's tests |
 
