@@ -342,7 +342,11 @@ is part of the specification.
        placed again inside a fence of 21 strip rows under its column, with
        everything else held; all 8,550 merge cells lie in the strip (T7).
        Moving every cell left over the lanes instead (2,742) had pushed the
-       strip's other nets across the south row (overflow 18,434, T6).
+       strip's other nets across the south row (overflow 18,434, T6). Open:
+       the fenced strip fills up to 100% of its rows under column 0 and its
+       detailed route converged slowly (7,742 violations after 8 rounds);
+       with M7 whole (P17) the unfenced placement routes as straight at
+       global route, and the detailed route decides between them (T7).
      - ``signoff`` slack and electrical of the top.
    * - P16
      - Found at the top's sign-off (T6): the south pins on M5 beside the

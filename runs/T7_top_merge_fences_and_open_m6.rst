@@ -116,7 +116,11 @@ Its counts after each round (the stage's own log, 8 threads), against T6::
 
     round   0       1       2       3       4       5
     T6 (D)  19,241  4,417   4,477   1,099   840     699
-    T7      39,791  23,375  19,397  12,578  10,153  DR_ROUND5
+    T7      39,791  23,375  19,397  12,578  10,153  9,067
+
+    round   6       7
+    T6 (D)  672     668
+    T7      8,425   7,742   (stopped after 94 minutes)
 
 The first round's violations lie on the lower layers::
 
@@ -135,13 +139,38 @@ unevenly. Cell area over row area in 10 um bins of the strip, after repair::
 
 Under column 0 the output stage (2,362 cells), merge stage 0 (2,109) and the
 header logic (649) share 93 um of strip, and the strip holds 54,082 pins
-against T6's 47,424. The east half stays at 25 to 60%. A trial with fences
-of 28 rows made the strip's M2 worse at global route (927 gcells over 90%,
-setup -62 ps on the router's parasitics), so the fence's size is not the
-lever; the output stage and merge stage 0 need more of the strip than the
-width of column 0.
+against T6's 47,424. The east half stays at 25 to 60%. Two trials, judged
+at global route, did not spread it. Fences of 28 rows made the strip's M2
+worse (927 gcells over 90%, setup -62 ps on the router's parasitics).
+Fences shifted 25 um east freed x = 20 to 30 um (49%) but filled x = 190 to
+210 um, where merge stage 1 met the distributor (97 to 99%), with 866 gcells
+of M2 over 90% and setup -20 ps. A third trial placed everything else
+again around the held stages with the channels closed, so that the output
+stage would leave the fence rows, and the placer diverged (GPL-0305), as in
+the second order above. The output stage and merge stage 0 need more of the
+strip than column 0's width, without moving merge stage 1 onto the
+distributor.
 
-DR_STATUS
+The route was stopped after its eighth round, at 7,742 violations and a
+fall of about 8% a round, when it could no longer end within the session.
+
+Placement without fences
+------------------------
+
+With M7 whole over the lanes, T6's placement might no longer have needed
+the fences: its timing misses came from nets sent round the lanes, and the
+lanes' M7 is what had sent them round. Route D places the stages as T6 did
+(no fences, about 1,300 merge cells legalized into the spine) on the flow of
+route C otherwise::
+
+    global route     overflow  setup/hold at SS (ps)  M2 gcells of the strip over 90%  densest 10 um bin
+    C (fences)       0         -1.9 / +16.6            638                              1.00 (x = 30 um)
+    D (no fences)    0         +6.9 / +25.3            387                              1.00 (x = 210 um)
+
+both after repair on the global route's parasitics, where D reads hold
++10.0 ps at FF. D's nets are as straight as C's (200 nets of any kind over
+1.6 times their span, 8.7 mm in all). D's detailed route was started in
+place of C's; DR_D_STATUS
 
 Sign-off
 --------

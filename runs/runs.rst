@@ -131,10 +131,10 @@ with ideal clocks. A dash means the stage was not reached.
    * - T7
      - fbc_top, with the lanes of L5 (abstract with M6 open)
      - 26e3b47, a6f7e02
-     - detailed route (not finished)
+     - detailed route (stopped after 8 rounds)
      - +15.8 (repaired, placement parasitics); -1.9 (global route's parasitics, after repair on them)
      - -2.4 (global route's parasitics)
      - +16.6 (SS), +2.2 (FF), global route's parasitics
      - 0 (after the tree and after repair)
-     - 10,153 router after 5 rounds
+     - 7,742 router after 8 rounds (stopped)
      - 22,508 cells after repair (taps aside)

@@ -23,9 +23,10 @@ column, and M7 over the lanes is no longer halved by the global router, so
 the global route has no overflow and meets timing on its own parasitics
 (setup -1.9 ps and hold +16.6 ps at SS, hold +2.2 ps at FF, after the new
 repair stage on those parasitics; T6's route read -1,738 ps and -337 ps).
-T7's detailed route had not finished when its figures below were taken (see
-`runs/T7_top_merge_fences_and_open_m6.rst`), so the top's extracted timing,
-routing, DRC and LVS still stand at T6. The RTL is frozen at commit 93fb886,
+T7's detailed route converged too slowly to end within the session (7,742
+violations after eight rounds, against T6's 223 after sixteen), and was
+stopped; see `runs/T7_top_merge_fences_and_open_m6.rst`. The top's extracted
+timing, routing, DRC and LVS therefore still stand at T6. The RTL is frozen at commit 93fb886,
 with the outline and pin order in `doc/outline.rst`. Figures below come from
 the runs named, on the commits given in `runs/runs.rst`.
 
@@ -47,7 +48,7 @@ the runs named, on the commits given in `runs/runs.rst`.
 | setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -1.9 ps, hold +16.6 ps (SS); hold +2.2 ps (FF); before repair +4.2 and +12.9 ps (T6's route: -1,738 and -337 ps) | T7 |
 | sign-off, top | `SIGNOFF PASS` | not signed off: routing, LVS, DRC, slack, clocks, electrical, IR open (see `signoff/pending`) | T6 |
 | setup and hold, top (extracted, sign-off) | slack >= 0 | setup -1,683 ps, hold -299 ps (SS), behind merge-stage nets that detour around the lanes | T6 |
-| top detailed route | no violation | T6: 223 violations after 16 rounds; T7: 10,153 after 5 rounds when this was recorded, mostly M2 and M4 in the strip (the router's own counts) | T6, T7 |
+| top detailed route | no violation | T6: 223 violations after 16 rounds; T7: 7,742 after 8 rounds, stopped for time, mostly M2 and M4 (the router's own counts) | T6, T7 |
 | top port registers from the mean arrival | within 47 ps (5%) | T7 tree pads all 1,063 port registers, lane chain registers included (26.1 ps in the flow's report of the 671 others); 118 ps extracted in T6, the lane chain registers latest | T6, T7 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
@@ -97,16 +98,22 @@ sign-off run:
 
 Open, with their rows in `signoff/pending`:
 
-- The top's detailed route of T7 converges slowly: 39,791 violations after
-  the first round and 10,153 after five (T6: 19,241 and 840), most of them
-  M2 and M4 shorts and end-of-line spacing on the lower layers. The strip is
+- The top's detailed route of T7 converged slowly: 39,791 violations after
+  the first round and 7,742 after eight, when it was stopped (T6: 19,241
+  and 668), most of them M2 and M4 shorts and end-of-line spacing on the
+  lower layers. The strip is
   filled unevenly: under column 0 the output stage, merge stage 0 and the
   header logic fill 90 to 100% of the rows in 10 um bins, and at x = 130 to
-  150 um 97 to 99%, while the east half stays at 25 to 60%. A fence of 28
-  rows made the strip's M2 worse at global route (927 gcells over 90%
-  against 638), so the next step is to give the output stage and merge
-  stage 0 more of the strip than column 0's width. Until the route is clean,
-  the top's extracted timing, slew, clocks, DRC and LVS stand at T6.
+  150 um 97 to 99%, while the east half stays at 25 to 60%. Fences of 28
+  rows, and fences shifted 25 um east, made the strip's M2 worse at global
+  route (927 and 866 gcells over 90% against 638), so the next step is to
+  give the output stage and merge stage 0 more of the strip than column 0's
+  width without moving merge stage 1 onto the distributor. A placement
+  without fences (T6's, with about 1,300 merge cells in the spine) now
+  routes as straight at global route, since M7 is whole, and reads better
+  there (setup +6.9 ps, hold +25.3 ps at SS, 387 strip gcells of M2 over
+  90%); its detailed route decides between the two. Until the route is
+  clean, the top's extracted timing, slew, clocks, DRC and LVS stand at T6.
 - The static drop at the top, 2.67% on VSS and 2.51% on VDD against 2.1%
   (T6); M5 straps at half the pitch changed the early estimate by 0.01
   point, and a wider M8 and M9 took a tenth of a point off on a trial
