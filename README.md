@@ -112,8 +112,10 @@ Open, with their rows in `signoff/pending`:
   without fences (T6's, with about 1,300 merge cells in the spine) now
   routes as straight at global route, since M7 is whole, and reads better
   there (setup +6.9 ps, hold +25.3 ps at SS, 387 strip gcells of M2 over
-  90%); its detailed route decides between the two. Until the route is
-  clean, the top's extracted timing, slew, clocks, DRC and LVS stand at T6.
+  90%), and its detailed route converged faster, 1,006 violations after
+  nine rounds (fenced: 7,742 after eight; T6: 565), when it was stopped
+  at the end of the session. Until a route is clean, the top's extracted
+  timing, slew, clocks, DRC and LVS stand at T6.
 - The static drop at the top, 2.67% on VSS and 2.51% on VDD against 2.1%
   (T6); M5 straps at half the pitch changed the early estimate by 0.01
   point, and a wider M8 and M9 took a tenth of a point off on a trial
