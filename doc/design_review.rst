@@ -346,8 +346,8 @@ is part of the specification.
        the fenced strip fills up to 100% of its rows under column 0 and its
        detailed route converged slowly (7,742 violations after 8 rounds);
        with M7 whole (P17) the unfenced placement routes as straight at
-       global route, and its detailed route converged faster (1,006
-       violations after 9 rounds, T7).
+       global route, and its detailed route converged faster (739
+       violations after 10 rounds, T7).
      - ``signoff`` slack and electrical of the top.
    * - P16
      - Found at the top's sign-off (T6): the south pins on M5 beside the

@@ -112,8 +112,8 @@ Open, with their rows in `signoff/pending`:
   without fences (T6's, with about 1,300 merge cells in the spine) now
   routes as straight at global route, since M7 is whole, and reads better
   there (setup +6.9 ps, hold +25.3 ps at SS, 387 strip gcells of M2 over
-  90%), and its detailed route converged faster, 1,006 violations after
-  nine rounds (fenced: 7,742 after eight; T6: 565), when it was stopped
+  90%), and its detailed route converged faster, 739 violations after ten
+  rounds (fenced: 7,742 after eight; T6: 536 after ten), when it was stopped
   at the end of the session. Until a route is clean, the top's extracted
   timing, slew, clocks, DRC and LVS stand at T6.
 - The static drop at the top, 2.67% on VSS and 2.51% on VDD against 2.1%
