@@ -24,10 +24,12 @@ the global route has no overflow and meets timing on its own parasitics
 (setup -1.9 ps and hold +16.6 ps at SS, hold +2.2 ps at FF, after the new
 repair stage on those parasitics; T6's route read -1,738 ps and -337 ps).
 T7's detailed route converged too slowly to end within the session (7,742
-violations after eight rounds, against T6's 223 after sixteen), and was
-stopped; see `runs/T7_top_merge_fences_and_open_m6.rst`. The top's extracted
-timing, routing, DRC and LVS therefore still stand at T6. The RTL is frozen at commit 93fb886,
-with the outline and pin order in `doc/outline.rst`. Figures below come from
+violations after eight rounds, against 668 in T6), and an unfenced placement
+of the same run, routed in its place, reached 739 after ten rounds (T6:
+536) when the session's runs were stopped; see
+`runs/T7_top_merge_fences_and_open_m6.rst`. The top's extracted timing,
+routing, DRC and LVS therefore still stand at T6. The RTL is frozen at
+commit 93fb886, with the outline and pin order in `doc/outline.rst`. Figures below come from
 the runs named, on the commits given in `runs/runs.rst`.
 
 ![fbc_top placement by unit and region after repair on the global route, run T7](doc/images/fbc_top_placement.png)
@@ -83,8 +85,9 @@ the hand-off views (`make handoff`), the integration notes
 Closed at their cause in run T7, to be confirmed by the top's next whole
 sign-off run:
 
-- The merge stages stand in the strip under their columns (all 8,550 cells;
-  T6 had about 1,300 in the spine, behind -1,683 ps of setup).
+- The merge stages can stand in the strip under their columns (all 8,550
+  cells in fences; T6 had about 1,300 in the spine), though the fenced strip
+  then routes slowly (below).
 - M7 over the lanes keeps its capacity at global route: the lane's abstract
   leaves M6 open and the top closes it by its own obstruction (overflow 0,
   T6 473; no lane output routed round another column).
