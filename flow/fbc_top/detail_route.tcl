@@ -15,7 +15,8 @@ require_supplies
 set_routing_layers -signal M2-M7 -clock M4-M7
 # TOP_DR_END_ITER, when given, stops the router after that many rounds, violations or not.
 set rounds [expr {[info exists ::env(TOP_DR_END_ITER)] ? [list -droute_end_iter $::env(TOP_DR_END_ITER)] : {}}]
-detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -verbose 1 {*}$rounds
+# Each round writes its markers beside the final report, so a slow route shows where it sticks.
+detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$rounds
 check_antennas -report_file $reports/5_2_detail_route_antennas.rpt
 
 write_stage_db $::env(TOP_BUILD)/5_2_detail_route.odb

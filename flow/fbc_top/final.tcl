@@ -3,7 +3,7 @@ source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
-open_top $::env(TOP_BUILD)/5_2_detail_route.odb {ss ff}
+open_top $::env(INPUT_DB) {ss ff}
 
 set final $::env(TOP_BUILD)/6_final
 write_db $final.odb.partial

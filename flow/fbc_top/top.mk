@@ -49,7 +49,7 @@ $(call run_stage,$(TOP_LOGS)/$(1)_report_ff.log,env $(TOP_ENV) REPORT_CORNER=ff 
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-ir-estimate top-cts top-repair \
-  top-global-route top-groute-repair top-detail-route top-final top-gds top-lane-placeholder top-picture top-congestion-picture
+  top-global-route top-groute-repair top-detail-route top-extract top-eco top-final top-gds top-lane-placeholder top-picture top-congestion-picture
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pins.odb
@@ -192,11 +192,76 @@ $(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route
 	$(call run_stage,$(TOP_LOGS)/5_2_detail_route.log,env $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  $(if $(TOP_DR_END_ITER),TOP_DR_END_ITER=$(TOP_DR_END_ITER)) $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl)
 
-# 6 final database, parasitics and GDS with the lanes' layout
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_final,$(TOP_BUILD)/5_2_detail_route.odb $(TOP_FLOW)/final.tcl \
+# 5_3 parasitics of the routed top and 5_4 its timing ECO by Vt swaps
+top-extract: $(TOP_BUILD)/5_3_extract.spef
+top-eco: $(TOP_BUILD)/5_4_eco.odb
+
+# 5_3 extraction, with the same rules as the final stage
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_3_extract,$(TOP_BUILD)/5_2_detail_route.odb flow/common/extract.tcl \
+  $(COMMON_TCL) $(PLATFORM_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,))
+$(TOP_BUILD)/5_3_extract.spef: $(TOP_BUILD)/stamps/5_3_extract
+	$(call run_stage,$(TOP_LOGS)/5_3_extract.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_2_detail_route.odb SPEF=$@ \
+	  $(TOP_OPENROAD) flow/common/extract.tcl)
+
+# 5_4 setup and hold by Vt swaps on the routed wires
+# Every session times one corner in one mode, as sign-off does, and hands its cells' worst slack
+# to the sessions of the other corner in a TSV file under eco/. Hold goes first, in func and then
+# shift mode at FF, guarded by each cell's setup slack at SS. Setup goes last at SS, guarded by
+# hold at FF, so that it sees the setup that the hold swaps left. Misses deeper than the reach
+# are listed and left alone, since they need new cells and another detailed route.
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_SETUP_MARGIN_PS := 5
+TOP_ECO_SETUP_REACH_PS := 30
+TOP_ECO_HOLD_MARGIN_PS := 5
+TOP_ECO_HOLD_REACH_PS := 15
+TOP_ECO_HOLD_GUARD_PS := 20
+TOP_ECO_SETUP_ROOM_PS := 50
+TOP_ECO_SLVT_CAP_PCT := 32
+TOP_ECO_SETTINGS := setup $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_SETUP_REACH_PS) hold $(TOP_ECO_HOLD_MARGIN_PS) \
+  $(TOP_ECO_HOLD_REACH_PS) guard $(TOP_ECO_HOLD_GUARD_PS) room $(TOP_ECO_SETUP_ROOM_PS) slvt $(TOP_ECO_SLVT_CAP_PCT)
+TOP_ECO_ENV := $(TOP_ENV) SPEF=$(TOP_BUILD)/5_3_extract.spef FILL_CELLS="$(TOP_FILL_CELLS)" \
+  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) ECO_SETUP_REACH=$(TOP_ECO_SETUP_REACH_PS) \
+  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH_PS) \
+  ECO_HOLD_GUARD=$(TOP_ECO_HOLD_GUARD_PS) ECO_SETUP_ROOM=$(TOP_ECO_SETUP_ROOM_PS) ECO_SLVT_CAP_PCT=$(TOP_ECO_SLVT_CAP_PCT)
+
+# $(call top_eco,CORNER,MODE,DATABASE,NAME) times a database and writes its figures and slacks;
+# $(call top_eco,CORNER,MODE,DATABASE,NAME,OUTPUT,GUARD FILES) also swaps and writes OUTPUT
+define top_eco
+$(call run_stage,$(TOP_LOGS)/5_4_eco_$(4)_$(1)_$(2).log,env $(TOP_ECO_ENV) ECO_CORNER=$(1) ECO_MODE=$(2) \
+	  INPUT_DB=$(3) ECO_REPORT=5_4_eco_$(4) ECO_SLACKS=$(TOP_ECO)/$(4)_$(1)_$(2).tsv \
+	  $(if $(5),OUTPUT_DB=$(5) ECO_GUARD="$(6)") $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+endef
+
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_4_eco,$(TOP_BUILD)/5_2_detail_route.odb \
+  $(TOP_BUILD)/5_3_extract.spef $(TOP_FLOW)/eco.tcl constraints/fbc_top.shift.sdc $(TOP_CORNER_FILES) $(TOP_TCL), \
+  $(TOP_ECO_SETTINGS) fill $(TOP_FILL_CELLS)))
+$(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
+	@mkdir -p $(TOP_ECO)
+	$(call top_eco,ss,func,$(TOP_BUILD)/5_2_detail_route.odb,before)
+	$(call top_eco,ss,shift,$(TOP_BUILD)/5_2_detail_route.odb,before)
+	$(call top_eco,ff,func,$(TOP_BUILD)/5_2_detail_route.odb,before)
+	$(call top_eco,ff,shift,$(TOP_BUILD)/5_2_detail_route.odb,before)
+	$(call top_eco,ff,func,$(TOP_BUILD)/5_2_detail_route.odb,hold,$(TOP_ECO)/hold_func.odb,\
+	  $(TOP_ECO)/before_ss_func.tsv $(TOP_ECO)/before_ss_shift.tsv)
+	$(call top_eco,ss,func,$(TOP_ECO)/hold_func.odb,hold_func)
+	$(call top_eco,ff,shift,$(TOP_ECO)/hold_func.odb,hold,$(TOP_ECO)/hold.odb,\
+	  $(TOP_ECO)/hold_func_ss_func.tsv $(TOP_ECO)/before_ss_shift.tsv)
+	$(call top_eco,ss,func,$(TOP_ECO)/hold.odb,setup,$@,$(TOP_ECO)/hold_ff_func.tsv $(TOP_ECO)/hold_ff_shift.tsv)
+	$(call top_eco,ss,func,$@,after)
+	$(call top_eco,ss,shift,$@,after)
+	$(call top_eco,ff,func,$@,after)
+	$(call top_eco,ff,shift,$@,after)
+	cat $(foreach step,before after,$(foreach view,ss_func ss_shift ff_func ff_shift,\
+	  $(TOP_REPORTS)/5_4_eco_$(step)_$(view)_summary.txt)) $(TOP_REPORTS)/5_4_eco_hold_ff_func_swaps.txt \
+	  $(TOP_REPORTS)/5_4_eco_hold_ff_shift_swaps.txt $(TOP_REPORTS)/5_4_eco_setup_ss_func_swaps.txt \
+	  > $(TOP_REPORTS)/5_4_eco_summary.txt
+
+# 6 final database, parasitics and GDS with the lanes' layout, from the ECO's database
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_final,$(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/final.tcl \
   $(TOP_CORNER_FILES) $(TOP_TCL) $(PLATFORM_DIR)/rcx_patterns.rules,))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/stamps/6_final
-	$(call run_stage,$(TOP_LOGS)/6_final.log,env $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
+	$(call run_stage,$(TOP_LOGS)/6_final.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_4_eco.odb \
+	  $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_gds,$(TOP_BUILD)/6_final.def flow/common/gds.py $(TOP_LANE_GDS) \
   $(TOP_LANE_LEF) $(PLATFORM_FILES),))
