@@ -31,16 +31,18 @@ placed pins to it.
 
 In run T7 the south pins were placed again with their order kept. They moved
 by up to 2.5 um, so that each pin keeps the wide-metal spacing from the
-0.12 um M5 straps beside it (run T6 had 37 spacing markers there). The
-positions below and in ``pin_order.txt`` are those of T7.
+0.12 um M5 straps beside it (run T6 had 37 spacing markers there). In run
+T8 the M5 straps moved to a 3.0 um pitch and the pins moved again, by up to
+0.53 um in the same order. The positions below and in ``pin_order.txt`` are
+those of T8.
 
 =====  =======================================================================  =====  =====  ==========  ==========
 edge   pins, in order                                                           count  layer  first (um)  last (um)
 =====  =======================================================================  =====  =====  ==========  ==========
-south  ``h_axis_tdata[0:63]``, ``h_axis_tvalid``, ``h_axis_tready``             66     M5     x 9.372     x 22.236
-south  ``m_axis_tdata[0:255]``, ``m_axis_tkeep[0:31]``, ``m_axis_tlast``,       291    M5     x 24.252    x 111.228
+south  ``h_axis_tdata[0:63]``, ``h_axis_tvalid``, ``h_axis_tready``             66     M5     x 9.372     x 22.476
+south  ``m_axis_tdata[0:255]``, ``m_axis_tkeep[0:31]``, ``m_axis_tlast``,       291    M5     x 24.492    x 111.516
        ``m_axis_tvalid``, ``m_axis_tready``
-south  ``s_axis_tdata[0:255]``, ``s_axis_tlast``, ``s_axis_tuser``,             260    M5     x 184.668   x 236.508
+south  ``s_axis_tdata[0:255]``, ``s_axis_tlast``, ``s_axis_tuser``,             260    M5     x 184.812   x 236.556
        ``s_axis_tvalid``, ``s_axis_tready``
 west   ``rst_n``, ``ctl_rst_n``, ``ctl_clk_en``                                 3      M4     y 43.980    y 44.652
 west   AXI4-Lite in channel order (``aw``, ``w``, ``b``, ``ar``, ``r``),        107    M4     y 44.988    y 80.604
@@ -164,9 +166,10 @@ Power
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels have M1 and M2 rails and M5 and M6 straps, and a lane's M6 straps are
-its supply pins. The top adds M7 straps across the lanes (0.544 um at a
-10.8 um pitch), M8 straps (2.0 um at 8 um) and M9 straps (3.0 um at 10 um),
-as set in ``flow/fbc_top/pdn.tcl``. M8 and M9 carry
+its supply pins. The top's M5 pairs stand 3.0 um apart (the lane's 5.4 um).
+The top adds M7 straps across the lanes (0.544 um at a 10.8 um pitch), M8
+straps (2.0 um at 6 um) and M9 straps (4.0 um at 10 um), as set in
+``flow/fbc_top/pdn.tcl``. M8 and M9 carry
 power only, and the grid's pins are its M9 straps.
 
 Power enters only through bumps, in a 50 um array over the whole block with
@@ -184,7 +187,7 @@ Each pad is taken as 16 um across. ``scripts/bump_sources.py`` derives the
 feed points of the drop analysis from the power grid database
 (``build/fbc_top/2_2_pdn.odb``). A bump feeds every M9 strap of its own rail
 that its pad covers, at points one strap width apart along the 16 um, which
-is two straps and ten points a bump and 160 points a rail. The script writes
+is two straps and eight points a bump and 128 points a rail. The script writes
 them into ``signoff/fbc_top.bumps.toml`` and is run again after every grid
 change.
 

@@ -92,7 +92,9 @@ west-edge groups from south to north.
 In run T7 the south pins moved by up to 2.5 um, with their order kept, since
 a pin now keeps the spacing that the M5 table gives the 0.12 um straps over
 the pin's depth (0.072 um) rather than the minimum (0.024 um). In run T6, 37
-pins beside the straps broke M5 spacing in detailed routing.
+pins beside the straps broke M5 spacing in detailed routing. In run T8 the M5
+straps moved to a 3.0 um pitch for the static drop, and the south pins moved
+again by up to 0.53 um, in the same order.
 
 .. list-table::
    :header-rows: 1
@@ -106,19 +108,19 @@ pins beside the straps broke M5 spacing in detailed routing.
      - ``h_axis_tdata[0:63]``, ``h_axis_tvalid``, ``h_axis_tready``
      - 66
      - x = 9.372
-     - x = 22.236
+     - x = 22.476
    * - south
      - ``m_axis_tdata[0:255]``, ``m_axis_tkeep[0:31]``, ``m_axis_tlast``,
        ``m_axis_tvalid``, ``m_axis_tready``
      - 291
-     - x = 24.252
-     - x = 111.228
+     - x = 24.492
+     - x = 111.516
    * - south
      - ``s_axis_tdata[0:255]``, ``s_axis_tlast``, ``s_axis_tuser``,
        ``s_axis_tvalid``, ``s_axis_tready``
      - 260
-     - x = 184.668
-     - x = 236.508
+     - x = 184.812
+     - x = 236.556
    * - west
      - ``rst_n``, ``ctl_rst_n``, ``ctl_clk_en``
      - 3

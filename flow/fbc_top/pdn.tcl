@@ -44,25 +44,30 @@ set pad_size 16.0
 set columns [expr {int(floor(([lindex $die 2] - [lindex $die 0] - $pad_size) / $bump_pitch)) + 1}]
 set first_bump_x [expr {([lindex $die 0] + [lindex $die 2]) / 2.0 - ($columns - 1) / 2.0 * $bump_pitch}]
 
-# Top straps, sized by the early drop estimate (M8 and M9 carry power only, M8 at its widest).
+# Top straps (M8 and M9 carry power only, M8 at its widest).
 # M7 straps are kept to about a tenth of the M7 tracks over a lane, which the lane outputs need.
-# With 1.2 um M8 and M9 at a 10 um pitch the estimate read 2.1%, the top's whole share.
+# M8 and M9 leave 1 um between the rails, the deck's spacing for wide metal, since they cost no
+# signal tracks. On T6's cells this took 2 mV off the strip's VSS drop, which is fed from bumps
+# 40 to 65 um away.
 set m7_width 0.544
 set m7_pitch 10.8
 set m8_width 2.0
-set m8_pitch 8.0
-set m9_width 3.0
+set m8_pitch 6.0
+set m9_width 4.0
 set m9_pitch 10.0
 # VSS a quarter pitch west of each bump column and VDD a quarter pitch east of it
 set m9_offset [expr {fmod($first_bump_x - $m9_pitch / 4.0, $m9_pitch)}]
 
-# Standard-cell grid: the stock rails and M5/M6 straps of the lane, then M7 to M9
+# Standard-cell grid: rails, M5 and M6 straps, then M7 to M9
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The first M5 pair stands 1.45 um in from the west edge: at 0.3 um its via stacks left the west
 # pins' M4 wires no room to turn, and 28 pins broke spacing there (run T6).
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.452
+# M5 pairs stand 3.0 um apart. The top's cells crowd into a few rows (the input bus repeaters in
+# the spine, the pixel input buffers in the strip), and with 5.4 um between via stacks the 18 nm
+# rails and the M2 to M5 stacks took three quarters of T6's worst VDD drop.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 3.0 -offset 1.452
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset 1.0
