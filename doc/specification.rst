@@ -618,14 +618,23 @@ generated ``ctl_clk`` takes the slow corner's latency at the fast one too.
 Merge placement
 ~~~~~~~~~~~~~~~
 
-Each merge stage stands in the strip under its own column. Its cells are its
-registers (549 at most, 200 um2) and the logic that feeds only them, back to
-the registers, ports and lane pins before it (about 1,800 gates, 147 um2), so
-a stage takes about 350 um2. The strip has 37 rows (9.99 um) over a column's
-93.3 um, and the stage is fenced into the upper 21 rows, next to the gather
-channel, at 70% of their area. The lower 16 rows, 1,710 um2 along the whole
-strip, are left to the output stage, the distributor, the header logic and
-the repair buffers, which take about 840 um2 of them.
+Each merge stage is its own registers (549 at most, 200 um2) and the logic
+that feeds only them, back to the registers, ports and lane pins before it
+(about 1,800 gates, 147 um2), so a stage takes about 350 um2. The strip has
+37 rows (9.99 um) over the whole die.
+
+Stages 0 and 1 stand in the strip where the whole placement puts them,
+beside the output pins under columns 0 and 1. Stages 2 and 3 are placed
+again after it, each inside a fence over the full height of the strip
+under its own column, at a density of 0.55, with everything else held. The
+fence of stage 2 starts 4 um east of the last pixel input pin. Left to the
+whole placement, both stages sat over the pixel input pins, where the
+distributor's 260 registers, their input buffers and about 520 hold buffers
+already fill the strip. East of the centre column, 16 x 7.5 um held 653
+cells at 88%, and 97% of the detailed route's markers were there after
+eight rounds (run T8, placement D). With the two fences that zone holds
+46%. Fencing every stage into the upper 21 rows under its column (run T7)
+filled the strip under column 0 to 100% instead.
 
 The wires follow the stage. A column's two lanes send 2 x 272 output wires
 down on M7 over the south lane, 42% of its 1,300 M7 tracks after the straps
@@ -673,6 +682,19 @@ small. M8 and M9 are therefore sized by a static drop estimate on
 the first floorplan, before the outline freezes. Hot spots found later are
 cleared by added straps and vias and by spreading clock buffers, with setup
 and hold kept closed on the same database.
+
+The top's grid is the lane's rails and M5 and M6 straps, M7 pairs of
+0.544 um every 10.8 um, M8 of 2 um every 6 um and M9 of 4 um every 10 um,
+with 1 um between the rails on M8 and M9. The M5 pairs of 0.12 um stand
+3.0 um apart, closer than in the lane (5.4 um). The top's hot spots are short
+rows of strong buffers: the input bus repeaters in the spine and the pixel
+input buffers in the strip. There the 18 nm rails (28 ohm/um for M1 and M2
+together) and the M2 to M5 via stack took three quarters of the drop on run
+T6's database, and only a shorter rail run between stacks reduces it. On
+T6's cells at 1.25 times virus power the own check read 3.137% on VDD and
+3.327% on VSS with M5 every 5.4 um, and 1.807% and 2.166% with the grid
+above, against the top's 2.625%. The denser M5 takes about 6% more of the
+M5 tracks in the spine and the strip, and no M6 or M7 track.
 
 Timing budgets
 --------------

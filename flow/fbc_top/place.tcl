@@ -113,17 +113,9 @@ foreach entry $held {
 }
 puts "[llength $held] lane scan port cells held in the west column"
 
-# Merge stages fenced in the strip under their columns
-# Left free, global placement pulled each stage toward the lane outputs at the spine, and about
-# 1,300 of its cells were legalized into the spine, 90 um from the rest of the stage (run T6).
-# A stage is its own registers and the logic that feeds only them, back to the registers, ports
-# and macro pins before it. Its fence takes the upper rows of the strip under the column, next
-# to the gather channel, and leaves the lower rows to the output stage, the distributor and the
-# repair buffers. The fences go again once the stages are placed, so the repair buffers and later
-# stages may use the rows that the stages leave.
+# Merge stages: each stage's own registers and the logic that feeds only them, back to the
+# registers, ports and macro pins before it
 set strip [row_box strip_*]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fence_rows 21
 proc stops_cone {inst} {
   set master [$inst getMaster]
   return [expr {![$master isCore] || [$master isSequential] || [$inst isFixed]
@@ -177,19 +169,30 @@ dict for {name stages} $owners {
 # Routability-driven, the placer spreads the cells where its congestion estimate runs over; on the
 # tree and repair of run T6 the global route's overflow fell from 5,510 to 4,485 and the strip's
 # fullest gcell from 98% to 95%.
-# The fences wait for the second pass: the placer counts a blockage anywhere on the die against
-# every fence, and diverged with the channels closed.
 foreach box [list $north $west_bottom $west_top] {
   odb::dbBlockage_create $block {*}$box
 }
 global_placement -density 0.78 -routability_driven
 
-# Merge stages placed again inside their fences, everything else held where the first pass put
-# it. A second whole pass with the stages held instead diverged: the cells that the first had
-# left in the closed channels could not get out.
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+
+# Merge stages 2 and 3 placed again under their own columns, east of the pixel input zone
+# Left where the first pass puts them, both stages stand over the pixel input pins, where the
+# distributor's registers, input buffers and hold buffers already fill the strip: 653 cells at
+# 88% in 16 x 7.5 um east of the centre column, and 97% of the detailed route's markers after
+# eight rounds (run T8, placement D). Fenced over the whole strip height at a density of 0.55,
+# they leave that zone at 46%. Whole-column fences in the upper 21 rows (run T7) packed the
+# strip under column 0 instead. Stages 0 and 1 stay where the first pass puts them, beside the
+# output pins.
+set pixel_east 0
+foreach bterm [$block getBTerms] {
+  if {[string match s_axis_* [$bterm getName]]} {
+    set pixel_east [expr {max($pixel_east, [[$bterm getBBox] xMax])}]
+  }
+}
+set pixel_east [expr {$pixel_east + [ord::microns_to_dbu 4.0]}]
 set held_by_fences {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -197,25 +200,19 @@ foreach inst [$block getInsts] {
     lappend held_by_fences $inst
   }
 }
-set fenced {}
-dict for {stage members} $stage_members {
+foreach stage {2 3} {
   set lane_box [[$block findInst u_lane_$stage] getBBox]
   set region [odb::dbRegion_create $block merge_$stage]
-  odb::dbBox_create $region [$lane_box xMin] [expr {[lindex $strip 3] - $fence_rows * $row_height}] \
+  odb::dbBox_create $region [expr {max([$lane_box xMin], $pixel_east)}] [lindex $strip 1] \
     [$lane_box xMax] [lindex $strip 3]
   set group [odb::dbGroup_create $region merge_$stage]
-  set area 0.0
-  foreach inst $members {
+  foreach inst [dict get $stage_members $stage] {
     $inst setPlacementStatus PLACED
     $group addInst $inst
-    lappend fenced $inst
-    set area [expr {$area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] \
-      * [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
   }
-  puts [format "merge stage %d: %d cells, %.1f um2 fenced in %d rows under u_lane_%d" $stage \
-    [llength $members] $area $fence_rows $stage]
+  puts "merge stage $stage: [llength [dict get $stage_members $stage]] cells fenced"
 }
-global_placement -density 0.78
+global_placement -density 0.55
 foreach group [$block getGroups] {
   set region [$group getRegion]
   foreach inst [$group getInsts] { $group removeInst $inst }
@@ -246,10 +243,14 @@ check_placement -verbose
 
 # Merge cells left outside the strip
 set outside 0
-foreach inst $fenced {
-  if {[[$inst getBBox] yMax] > [lindex $strip 3]} { incr outside }
+set counted 0
+dict for {stage members} $stage_members {
+  foreach inst $members {
+    incr counted
+    if {[[$inst getBBox] yMax] > [lindex $strip 3]} { incr outside }
+  }
 }
-puts "$outside of [llength $fenced] merge-stage cells outside the strip"
+puts "$outside of $counted merge-stage cells outside the strip"
 
 # Timing at the slow corner, clocks ideal, in func mode
 set_case_analysis 0 [get_ports scan_en]
