@@ -5,6 +5,8 @@ foreach lib $::env(MACRO_LIBS) {
   read_liberty -corner ss $lib
 }
 read_db $::env(TOP_BUILD)/3_2_repeaters.odb
+source flow/fbc_top/libs.tcl
+pad_pin_dense_cells
 read_sdc $::env(TOP_SDC)
 set_platform_rc
 

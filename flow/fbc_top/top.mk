@@ -49,7 +49,7 @@ $(call run_stage,$(TOP_LOGS)/$(1)_report_ff.log,env $(TOP_ENV) REPORT_CORNER=ff 
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-ir-estimate top-cts top-repair \
-  top-global-route top-groute-repair top-detail-route top-extract top-eco top-final top-gds top-lane-placeholder top-picture top-congestion-picture
+  top-global-route top-groute-repair top-detail-route top-route-repair top-extract top-eco top-final top-gds top-lane-placeholder top-picture top-congestion-picture
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pins.odb
@@ -184,23 +184,37 @@ $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
 
 # TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Run T5
 # stopped after 4, with 3,859 violations in the crowded strip, and T6 after 16 with 223. The
-# router now runs until it is clean, with 40 rounds as a bound on the time.
+# router runs until it is clean, with 40 rounds as a bound on the time. Run T8 was routed with 16
+# (make TOP_DR_END_ITER=16) in 90 minutes and left 11 violations.
 TOP_DR_END_ITER ?= 40
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_detail_route,$(TOP_BUILD)/5_1_repair.odb \
   $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_FILES) $(TOP_TCL),fill $(TOP_FILL_CELLS) rounds $(TOP_DR_END_ITER)))
-$(TOP_BUILD)/5_2_detail_route.odb: $(TOP_BUILD)/stamps/5_2_detail_route
+$(TOP_BUILD)/5_2_detail_route.odb $(TOP_REPORTS)/5_2_detail_route_drc.rpt &: $(TOP_BUILD)/stamps/5_2_detail_route
 	$(call run_stage,$(TOP_LOGS)/5_2_detail_route.log,env $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" \
 	  $(if $(TOP_DR_END_ITER),TOP_DR_END_ITER=$(TOP_DR_END_ITER)) $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl)
+
+# 5_2 routing ECO on the markers that the router left: their nets are routed again among the
+# wires that stay, up to TOP_ROUTE_REPAIR_ROUNDS times
+TOP_ROUTE_REPAIR_ROUNDS ?= 3
+TOP_ROUTE_REPAIR_RETRIES ?= 6
+top-route-repair: $(TOP_BUILD)/5_2_route_repair.odb
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_route_repair,$(TOP_BUILD)/5_2_detail_route.odb \
+  $(TOP_REPORTS)/5_2_detail_route_drc.rpt $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_repair.sh $(TOP_TIMING_FILES) \
+  $(TOP_TCL), rounds $(TOP_ROUTE_REPAIR_ROUNDS) retries $(TOP_ROUTE_REPAIR_RETRIES)))
+$(TOP_BUILD)/5_2_route_repair.odb: $(TOP_BUILD)/stamps/5_2_route_repair
+	$(call run_stage,$(TOP_LOGS)/5_2_route_repair.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_2_detail_route.odb \
+	  INPUT_DRC=$(TOP_REPORTS)/5_2_detail_route_drc.rpt ROUTE_REPAIR_ROUNDS=$(TOP_ROUTE_REPAIR_ROUNDS) OUTPUT_DB=$@ \
+	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_OPENROAD) $(TOP_FLOW)/route_repair.tcl)
 
 # 5_3 parasitics of the routed top and 5_4 its timing ECO by Vt swaps
 top-extract: $(TOP_BUILD)/5_3_extract.spef
 top-eco: $(TOP_BUILD)/5_4_eco.odb
 
 # 5_3 extraction, with the same rules as the final stage
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_3_extract,$(TOP_BUILD)/5_2_detail_route.odb flow/common/extract.tcl \
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_3_extract,$(TOP_BUILD)/5_2_route_repair.odb flow/common/extract.tcl \
   $(COMMON_TCL) $(PLATFORM_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,))
 $(TOP_BUILD)/5_3_extract.spef: $(TOP_BUILD)/stamps/5_3_extract
-	$(call run_stage,$(TOP_LOGS)/5_3_extract.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_2_detail_route.odb SPEF=$@ \
+	$(call run_stage,$(TOP_LOGS)/5_3_extract.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_2_route_repair.odb SPEF=$@ \
 	  $(TOP_OPENROAD) flow/common/extract.tcl)
 
 # 5_4 setup and hold by Vt swaps on the routed wires
@@ -232,16 +246,16 @@ $(call run_stage,$(TOP_LOGS)/5_4_eco_$(4)_$(1)_$(2).log,env $(TOP_ECO_ENV) ECO_C
 	  $(if $(5),OUTPUT_DB=$(5) ECO_GUARD="$(6)") $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 endef
 
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_4_eco,$(TOP_BUILD)/5_2_detail_route.odb \
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_4_eco,$(TOP_BUILD)/5_2_route_repair.odb \
   $(TOP_BUILD)/5_3_extract.spef $(TOP_FLOW)/eco.tcl constraints/fbc_top.shift.sdc $(TOP_CORNER_FILES) $(TOP_TCL), \
   $(TOP_ECO_SETTINGS) fill $(TOP_FILL_CELLS)))
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 	@mkdir -p $(TOP_ECO)
-	$(call top_eco,ss,func,$(TOP_BUILD)/5_2_detail_route.odb,before)
-	$(call top_eco,ss,shift,$(TOP_BUILD)/5_2_detail_route.odb,before)
-	$(call top_eco,ff,func,$(TOP_BUILD)/5_2_detail_route.odb,before)
-	$(call top_eco,ff,shift,$(TOP_BUILD)/5_2_detail_route.odb,before)
-	$(call top_eco,ff,func,$(TOP_BUILD)/5_2_detail_route.odb,hold,$(TOP_ECO)/hold_func.odb,\
+	$(call top_eco,ss,func,$(TOP_BUILD)/5_2_route_repair.odb,before)
+	$(call top_eco,ss,shift,$(TOP_BUILD)/5_2_route_repair.odb,before)
+	$(call top_eco,ff,func,$(TOP_BUILD)/5_2_route_repair.odb,before)
+	$(call top_eco,ff,shift,$(TOP_BUILD)/5_2_route_repair.odb,before)
+	$(call top_eco,ff,func,$(TOP_BUILD)/5_2_route_repair.odb,hold,$(TOP_ECO)/hold_func.odb,\
 	  $(TOP_ECO)/before_ss_func.tsv $(TOP_ECO)/before_ss_shift.tsv)
 	$(call top_eco,ss,func,$(TOP_ECO)/hold_func.odb,hold_func)
 	$(call top_eco,ff,shift,$(TOP_ECO)/hold_func.odb,hold,$(TOP_ECO)/hold.odb,\

@@ -1,0 +1,74 @@
+# Routing ECO on the detailed route's last markers
+source flow/common/platform.tcl
+source flow/common/timing.tcl
+source flow/fbc_top/libs.tcl
+set ::env(BUILD_DIR) $::env(TOP_BUILD)
+open_top $::env(INPUT_DB) ss
+set reports $::env(TOP_REPORTS)
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Nets named by the markers
+# A marker's sources are the nets and obstructions it touches. The supply nets stay as they are:
+# their wires are the grid, which every marker beside a strap also names.
+proc marker_nets {report} {
+  if {![file isfile $report]} { error "no marker report $report" }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set nets {}
+  set markers 0
+  foreach line [split $text "\n"] {
+    if {[string match "violation type:*" $line]} { incr markers }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set nets $name 1 }
+    }
+  }
+  return [list $markers [dict keys $nets]]
+}
+
+lassign [marker_nets $::env(INPUT_DRC)] markers names
+puts "$markers markers in $::env(INPUT_DRC), [llength $names] signal nets named"
+
+# Pins that an earlier try left without an access point (DRT-1231): their nets are routed again
+# too. The router names them only in its log, so the stage's driver passes them back here.
+# The names keep their backslashes, so they are split as plain words, not read as a Tcl list.
+set extra_pins [expr {[info exists ::env(ROUTE_REPAIR_PINS)] ? [string trim $::env(ROUTE_REPAIR_PINS)] : ""}]
+foreach pin_name [expr {$extra_pins eq "" ? {} : [split [regsub -all {\s+} $extra_pins " "] " "]}] {
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on $pin_name" }
+  set net_name [[$iterm getNet] getName]
+  if {$net_name ni $names} { lappend names $net_name }
+  puts "$pin_name had no access point: its net $net_name is routed again"
+}
+
+# Each round takes the nets of the markers left, destroys their wires, routes them again globally
+# around everything else, and lets the detailed router finish them among the wires that stay.
+proc route_again {names} {
+  global_route -start_incremental
+  set destroyed 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "marker net $name is not in the database" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  global_route -end_incremental
+  return $destroyed
+}
+
+set rounds $::env(ROUTE_REPAIR_ROUNDS)
+for {set round 1} {$round <= $rounds && [llength $names] > 0} {incr round} {
+  set destroyed [route_again $names]
+  set drc $reports/5_2_route_repair_$round.rpt
+  detailed_route -output_drc $drc -verbose 1
+  lassign [marker_nets $drc] markers names
+  puts "route repair round $round: $destroyed nets routed again, $markers markers left on [llength $names] nets"
+}
+check_antennas -report_file $reports/5_2_route_repair_antennas.rpt
+
+write_stage_db $::env(OUTPUT_DB)
