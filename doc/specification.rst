@@ -814,7 +814,9 @@ coded tile, header beat and register read is checked bit for bit.
      - Each reset alone and both together, in mid-traffic, at the minimum
        length, from a random state. A transfer is offered in every cycle
        around assertion, an access comes in the first cycle after release,
-       and AXI4-Lite is used during a core reset.
+       and AXI4-Lite is used during a core reset. A core reset also comes
+       while records are held behind ``h_axis`` with the header prefetch
+       buffer's read side on entry 1, followed by header stalls.
    * - ``fbc_top_tb``
      - ``+test=phase``
      - Each core event and each command in both control phases, and an

@@ -1118,6 +1118,40 @@ module fbc_top_tb;
     wait_quiet();
   endtask
 
+  // Hold h_axis while tiles pass on m_axis, so records queue in the header FIFO
+  task automatic hold_headers(int count);
+    header_mode = READY_NEVER;
+    send_tiles(count);
+    while (output_position < count)
+      @(posedge clk);
+    wait_cycles(8);
+  endtask
+
+  // The header prefetch buffer must restart at entry 0 on both its write and read
+  // sides, or records that pass through it after a reset leave out of order. Each hold
+  // fills both entries, and the twelve headers after a fresh reset plus the one in the
+  // held h_axis register leave the read side on entry 1 at the second reset.
+  task automatic header_reset_round();
+    core_reset_left = CORE_RESET_CYCLES;
+    while (core_reset_left > 0)
+      @(posedge clk);
+    header_stall_percent = 40;
+    header_burst = 0;
+    set_streams(READY_ALWAYS, READY_NEVER, 0);
+    hold_headers(12);
+    header_mode = READY_RANDOM;
+    wait_quiet();
+
+    hold_headers(5);
+    core_reset_left = CORE_RESET_CYCLES;
+    while (core_reset_left > 0)
+      @(posedge clk);
+
+    hold_headers(12);
+    header_mode = READY_RANDOM;
+    wait_quiet();
+  endtask
+
   task automatic control_reset_round(int delay, bit core_too);
     set_streams(READY_ALWAYS, READY_ALWAYS, 0);
     send_tiles(24);
@@ -1149,6 +1183,7 @@ module fbc_top_tb;
     for (int round = 0; round < 4; round++)
       core_reset_round(CORE_RESET_CYCLES, 20 + random_below(random_state, 60), 0);
     core_reset_round(40, 30, 1);
+    header_reset_round();
 
     // Control reset alone, in both control phases, then both together
     for (int round = 0; round < 4; round++)
