@@ -347,7 +347,10 @@ is part of the specification.
        detailed route converged slowly (7,742 violations after 8 rounds);
        with M7 whole (P17) the unfenced placement routes as straight at
        global route, and its detailed route converged faster (739
-       violations after 10 rounds, T7).
+       violations after 11 rounds, T7). From T8 stages 0 and 1 stay where
+       the whole placement puts them and stages 2 and 3 are fenced east of
+       the pixel pins (P20); setup at SS is met extracted (+5.6 ps), and
+       117 slew pins remain on merge-stage nets.
      - ``signoff`` slack and electrical of the top.
    * - P16
      - Found at the top's sign-off (T6): the south pins on M5 beside the
@@ -392,3 +395,38 @@ is part of the specification.
        buffer beside the earlier root moved them 15.9 ps, T7).
      - ``signoff`` slack of the top (hold at the lanes' reset).
 
+   * - P20
+     - Found in the top's detailed route (T8): with M7 whole the unfenced
+       placement routes straight, but merge stages 1 to 3 land over the
+       pixel input pins, where the distributor's registers and its input
+       and hold buffers already stand. A 16 x 7.5 um box there held 653
+       cells at 88%, and 97% of the router's markers after eight rounds.
+     - serious
+     - Merge stages 2 and 3 are placed again in full-height strip fences
+       under their columns, east of the pixel pins, at a density of 0.55;
+       the pixel zone falls to about half full, and the pin-dense cells keep
+       a free site on each side. The route ends at 11 violations after 16
+       rounds (T8).
+     - The top's detailed route and ``signoff`` routing, DRC and LVS.
+   * - P21
+     - Found by the own drop check (T6): three quarters of the top's drop
+       at both hot spots lies in the 18 nm rails and the M2 to M5 stacks,
+       under short rows of strong buffers, so wider M8 and M9 cannot close
+       it.
+     - serious
+     - The top's M5 pairs stand 3.0 um apart, and M8 and M9 are widened
+       (own check on T6's cells 1.807% and 2.166% against 2.625%; sign-off
+       of T8 1.143% and 1.642% against 2.1%). The denser M5 costs the
+       detailed route about 35% more markers in its first rounds, which
+       padding the pin-dense cells more than recovers (T8).
+     - ``signoff`` ir of the top, the own drop check and drop maps.
+   * - P22
+     - Found at the top's sign-off (T6): the flow had no step between the
+       detailed route and the final database for the last small timing
+       misses, which the global route's parasitics do not show.
+     - moderate
+     - Stages ``5_3_extract`` and ``5_4_eco`` swap Vt flavours on the routed
+       database, one corner and mode a session, setup guarded by FF hold
+       and hold by SS setup (T6's route: 187 setup and 118 hold misses
+       mended, none made).
+     - ``signoff`` slack of the top, the ECO stage's reports.

@@ -317,33 +317,27 @@ level with the project's own checks.
 ======================  ===============  ===========================================================================
 item                    run              figure
 ======================  ===============  ===========================================================================
-routing                 T6               223 violations after 16 rounds, 227 markers at sign-off: 65 on M6 inside
-                                         the lanes, 37 at the south pins, 28 at the west pins and 93 where the
-                                         centre column meets the spine. The south pins (T7) and the first M5 strap
-                                         (now 1.452 um from the west edge) have since moved for the pin markers,
-                                         and no route of them is recorded yet.
-LVS, DRC                T6               8 shorts, VDD and VSS each to a bus net. 6 deck rules fail on 164 of 820
-                                         windows, at the remaining violations.
-setup and hold          T6               Extracted, setup -1,683 ps (2,050 endpoints) and hold -299 ps (the lanes'
-                                         reset) at SS. About 1,300 merge-stage cells were legalized into the spine,
-                                         and their nets detour around the lanes. On placement parasitics setup was
-                                         +2.6 ps and hold +15.0 ps at SS, +9.4 ps at FF.
-clocks                  T6               Port registers up to 118 ps from the mean arrival at SS (453 of 1,010
-                                         beyond 47 ps), latest at the lane chains' registers in the west column,
-                                         which the flow leaves out of its balancing.
-slew and capacitance    T6               969 pins over the 320 ps slew limit (worst 2.716 ns) and 11 over the
-                                         capacitance limit (worst 101 fF), on the merge-stage nets in the spine.
-                                         Repair on global-route parasitics is left out of the flow.
-static drop             T6               2.51% on VDD and 2.67% on VSS against 2.1% at virus power. Widening M9
-                                         to 4 um and M8 to 3 um took 0.1 point off on the database of T5.
-own drop check          drop maps, T6    3.137% on VDD and 3.327% on VSS at the top against 2.625%, at 1.25 times
-                                         virus power.
-flat timing             T6, L5           In func, setup -1,707.5 ps and hold -316.4 ps at SS, -1,135.5 and
-                                         -353.7 ps at FF. The lane's hold margin for flat timing is +3.1 ps
-                                         against the 8 ps aimed at (L5).
-power ratio, top        T6               163.183 over 147.543 mW, 1.106, but sign-off counts each lane at its own
-                                         virus run in both workloads, so the ratio does not measure them. The lane
-                                         passes at 1.384.
-scan shift, top         T6               Passes, 172 of 172 chains, on a database whose routing is not clean.
+routing                 T8               11 violations after 16 rounds, the router's bound for time: 10 next to the
+                                         last output pins where the channel between lanes 0 and 1 meets the strip,
+                                         1 on M6 beside lane 4. The routing ECO stage is not yet in a signed-off run.
+LVS, DRC                T8               3 shorts, two at those violations and VDD to an input bus net. 2 deck rules
+                                         on M6 over the south lanes (15 markers in 164 of 820 windows).
+setup and hold          T8               Extracted, setup met at every corner (+5.6 ps at SS). Hold -10.6 ps at SS
+                                         and -28.0 ps at FF inside merge stages 0 and 1, and -41.6 ps in shift mode
+                                         on the AXI4-Lite inputs, which the flow leaves untimed behind the control
+                                         clock gate.
+clocks                  T8               Port registers up to 48.1 ps from the mean arrival at SS against 47.15 ps
+                                         (11 of 1,010).
+slew                    T8               117 pins over the 320 ps slew limit at SS (worst 403 ps), on merge-stage
+                                         nets. The capacitance limit is met.
+static drop             T8               Met: 1.143% on VDD and 1.642% on VSS against 2.1% at virus power.
+own drop check          drop maps, T8    Met: 1.426% on VDD and 1.379% on VSS at the top against 2.625%, and 1.402% at
+                                         most in a lane copy against 3%, at 1.25 times virus power.
+flat timing             T8, L5           In func, setup -12.8 ps (a lane scan input from the west column) and hold
+                                         -10.6 ps at SS, hold -28.0 ps at FF. Shift mode passes. The lane's hold
+                                         margin for flat timing is +3.1 ps against the 8 ps aimed at (L5).
+power ratio, top        T8               Met: 160.900 over 108.966 mW, 1.477, each lane at its own run of the
+                                         workload.
+scan shift, top         T8               Passes, 172 of 172 chains, on a database whose routing is not clean.
 sign-off record                          ``runs/signoff.csv`` gets the top's row only from a passing run.
 ======================  ===============  ===========================================================================

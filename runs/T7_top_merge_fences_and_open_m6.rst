@@ -172,14 +172,14 @@ both after repair on the global route's parasitics, where D reads hold
 1.6 times their span, 8.7 mm in all). D's detailed route was started in
 place of C's, and its counts, with C's and T6's::
 
-    round   0       1       2       3       4       5       6       7       8      9
-    T6 (D)  19,241  4,417   4,477   1,099   840     699     672     668     565    536
-    T7 C    39,791  23,375  19,397  12,578  10,153  9,067   8,425   7,742   -      -
-    T7 D    30,530  11,911  9,188   1,947   1,499   1,356   1,266   1,160   1,006  739
+    round   0       1       2       3       4       5       6       7       8      9      10
+    T6 (D)  19,241  4,417   4,477   1,099   840     699     672     668     565    536    -
+    T7 C    39,791  23,375  19,397  12,578  10,153  9,067   8,425   7,742   -      -      -
+    T7 D    30,530  11,911  9,188   3,180   1,947   1,499   1,356   1,266   1,160  1,006  739
 
 D converges far faster than C but stays above T6's count, still M2 and M4
 shorts and end-of-line spacing (170 and 106 shorts after round 8). It was
-stopped at the end of the session, after round 9, so neither placement
+stopped at the end of the session, after round 10, so neither placement
 reached a final database. D leaves the merge stages where T6 had them,
 which the specification does not plan for; which of the two is taken, and
 how the strip is relieved, is the next step.

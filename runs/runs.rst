@@ -138,3 +138,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0 (after the tree and after repair)
      - 7,742 router after 8 rounds (stopped)
      - 22,508 cells after repair (taps aside)
+   * - T8
+     - fbc_top, with the lanes of L5
+     - 9ec6df9, acf2e33, fe366d3, f3ed476
+     - GDS, whole sign-off (FAIL on the unused ir row; routing, DRC, LVS, slack, clocks, electrical open)
+     - -2.7 (global route's parasitics, after repair on them); +5.6 (extracted, SS, after the timing ECO)
+     - 0 (extracted, SS)
+     - -10.6 (SS), -28.0 (FF), -41.6 (shift, SS), extracted
+     - 0 (after the tree and after repair)
+     - 11 router after 16 rounds; LVS 3 shorts; DRC 2 rules (15 markers)
+     - 23,458 cells after repair (taps aside)
