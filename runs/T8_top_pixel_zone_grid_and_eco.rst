@@ -135,9 +135,12 @@ stopped after four minutes of detailed routing with DRT-1231: two scan-enable
 pins of merge-stage flops, on nets that it had not touched, had no access
 point left among the wires that stay. The router names such pins only in its
 log, so the stage's driver (``route_repair.sh``) hands them to the next try,
-which routes their nets again as well. The second try was still routing when
-this record was written, and the signed-off database below was taken with
-the stage at 0 rounds (``make TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0
+which routes their nets again as well. The second try, with the two nets
+added, passed pin access and counted 188, 81, 55, 32, 32, 27 and 17
+violations over its first seven rounds. Each round covers the whole die, so
+it takes minutes however few the markers. It was still routing when this
+record was written, and the signed-off database below was taken with the
+stage at 0 rounds (``make TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0
 top-gds``).
 
 Timing ECO stage
