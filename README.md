@@ -33,7 +33,9 @@ Run T8 cleared the strip over the pixel input pins, which had held 97% of
 the unfenced route's markers. It also placed the M5 straps 3.0 um apart
 for the drop, padded the pin-dense cells for the router, and added a timing
 ECO stage and a routing ECO stage; see
-`runs/T8_top_pixel_zone_grid_and_eco.rst`. The RTL is frozen at commit
+`runs/T8_top_pixel_zone_grid_and_eco.rst`. T8's databases are rebuilt by
+`make TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds`, since its
+route was bounded at 16 rounds for time. The RTL is frozen at commit
 93fb886, with the outline and pin order in `doc/outline.rst`. Figures below
 come from the runs named, on the commits given in `runs/runs.rst`.
 
@@ -103,9 +105,10 @@ Open, with their rows in `signoff/pending`:
   time, with 11 violations. Ten lie next to the last output pins, where the
   2.98 um channel between lanes 0 and 1 meets the strip, and one lies on M6
   beside lane 4's obstruction. LVS finds 3 shorts: two at those violations,
-  and VDD to an input bus net (`bus_in_data_145`). The deck finds 15 markers on M6
-  (M6.AUX.3 and M6.S.1) over the south lanes, at y = 76 to 93 um. The routing ECO stage (`make top-route-repair`)
-  routes the markers' nets again among the wires that stay. It is not yet
+  and VDD to an input bus net (`bus_in_data_145`). The deck finds 15
+  markers on M6 (M6.AUX.3 and M6.S.1) over the south lanes, at y = 76 to
+  93 um. The routing ECO stage (`make top-route-repair`) routes the
+  markers' nets again among the wires that stay. It is not yet
   part of a signed-off run, and its first try stopped on two scan-enable
   pins without access points (DRT-1231), whose nets it now routes again too.
 - Hold: -10.6 ps at SS and -28.0 ps at FF in func mode, inside merge stages 0
