@@ -10,9 +10,19 @@ source flow/fbc_top/libs.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
 set corner $::env(REPAIR_CORNER)
 set stage $::env(REPAIR_STAGE)
+set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
+if {$mode ni {func shift slew} || ($mode eq "shift" && $corner ne "ff") || ($mode eq "slew" && $corner ne "ss")} {
+  error "REPAIR_MODE must be func, shift at ff or slew at ss, not $mode at $corner"
+}
 open_top $::env(INPUT_DB) $corner
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+if {$mode eq "shift"} {
+  read_sdc constraints/fbc_top.shift.sdc
+  source flow/fbc_top/shift_enables.tcl
+  hold_scan_enables
+} else {
+  read_sdc $::env(TOP_SDC)
+}
 
 # After the tree the wires are estimated from the placement. After global route they are the
 # router's own, and every cell that repair moves or adds is routed again around legalization.
@@ -138,7 +148,15 @@ proc pins_or_ports {names} {
 
 # Setup is repaired in func mode. The shift paths get hold repair too, so the shift enable is
 # left free for hold.
-if {$corner eq "ss"} {
+if {$mode eq "slew"} {
+  # Slew and capacitance at SS once more, after the hold passes. The delay cells that they put on
+  # high-fanout nets (the control registers' scan enables, in run T11's first try) drive them at
+  # up to 400 ps. With the wire values fitted to the extraction, the estimate still read the
+  # slews of run T9's slowest nets about a fifth short (median of the pins over 200 ps), so this
+  # pass keeps 30% in hand.
+  set_max_transition 320 [current_design]
+  repair_design -slew_margin 30 -cap_margin 20
+} elseif {$corner eq "ss"} {
   # The lane views give their input pins no slew limit, so the library's limit is set on the
   # whole design, with a fifth in hand for the routed wires.
   set_max_transition 320 [current_design]
@@ -154,6 +172,22 @@ if {$corner eq "ss"} {
   puts $file [join $tight "\n"]
   close $file
   puts "[llength $tight] endpoints with less than $tight_setup_ps ps of setup slack at SS"
+} elseif {$mode eq "shift"} {
+  # Shift mode at FF, after func mode. Every input port but the resets counts from the mean
+  # arrival of the whole shift tree, and the control registers behind the control clock gate sit
+  # about 40 ps after it, so the AXI4-Lite inputs miss hold in this mode alone (run T9: -12.2 ps
+  # at FF and -8.6 ps at TT at sign-off), where func mode counts them from the control registers'
+  # own arrival. The endpoints with little setup slack at SS and the input stems that reach them
+  # are held out, as in the first func pass.
+  set file [open $tight_file]
+  set tight [pins_or_ports [split [string trim [read $file]] "\n"]]
+  close $file
+  if {$tight ne ""} { set_false_path -hold -to $tight }
+  set held_nets [held_input_stems $tight]
+  puts "shift mode: [llength $tight] endpoints and [llength $held_nets] input stems held out"
+  if {$held_nets ne ""} { set_dont_touch $held_nets }
+  repair_hold_pass 1
+  if {$held_nets ne ""} { unset_dont_touch $held_nets }
 } else {
   unset_case_analysis [get_ports scan_en]
   set file [open $tight_file]

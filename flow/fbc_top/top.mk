@@ -147,10 +147,18 @@ $(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/stamps/4_1_cts
 	$(call run_stage,$(TOP_LOGS)/4_1_cts.log,env $(TOP_ENV) LANE_CLOCK_REPORT=$(TOP_LANE_CLOCK) \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl)
 
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/4_2_repair,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/repair.tcl \
+# The top's chains walked again along the built tree, a leaf group at a time (scan_order.py)
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/4_1_scan_order,$(TOP_BUILD)/4_1_cts.odb $(TOP_FLOW)/scan_order.py \
+  $(TOP_TCL),))
+$(TOP_BUILD)/4_1_scan_order.odb: $(TOP_BUILD)/stamps/4_1_scan_order
+	$(call run_stage,$(TOP_LOGS)/4_1_scan_order.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/4_1_cts.odb OUTPUT_DB=$@ \
+	  SCAN_CHAINS=12 SCAN_FIRST_PORT=160 SCAN_NOT_LAST=meta_q SCAN_REPORT=$(TOP_BUILD)/scan_chains.txt \
+	  $(TOP_OPENROAD_PYTHON) $(TOP_FLOW)/scan_order.py)
+
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/4_2_repair,$(TOP_BUILD)/4_1_scan_order.odb $(TOP_FLOW)/repair.tcl \
   $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) $(TOP_TCL),hold $(TOP_HOLD_MARGIN_PS)))
 $(TOP_BUILD)/4_2_repair.odb: $(TOP_BUILD)/stamps/4_2_repair
-	$(call run_stage,$(TOP_LOGS)/4_2_repair_ss.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=4_2 INPUT_DB=$(TOP_BUILD)/4_1_cts.odb \
+	$(call run_stage,$(TOP_LOGS)/4_2_repair_ss.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=4_2 INPUT_DB=$(TOP_BUILD)/4_1_scan_order.odb \
 	  OUTPUT_DB=$(TOP_BUILD)/4_2_repair_ss.odb $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
 	$(call run_stage,$(TOP_LOGS)/4_2_repair_ff.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=4_2 INPUT_DB=$(TOP_BUILD)/4_2_repair_ss.odb \
 	  OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
@@ -170,7 +178,7 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route
 # Repair on the global route's parasitics, SS then FF, with the moved and added cells routed again
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_1_repair,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/repair.tcl \
   $(TOP_FLOW)/groute_layers.tcl $(TOP_FLOW)/levels.tcl $(TOP_LANE_CLOCK) $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) \
-  $(TOP_TCL),hold $(TOP_HOLD_MARGIN_PS)))
+  constraints/fbc_top.shift.sdc $(TOP_FLOW)/shift_enables.tcl $(TOP_TCL),hold $(TOP_HOLD_MARGIN_PS)))
 $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
 	$(call run_stage,$(TOP_LOGS)/5_1_repair_levels.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=5_1 REPAIR_LEVELS=1 \
 	  LANE_CLOCK_REPORT=$(TOP_LANE_CLOCK) INPUT_DB=$(TOP_BUILD)/5_1_global_route.odb \
@@ -179,7 +187,12 @@ $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
 	  INPUT_DB=$(TOP_BUILD)/5_1_repair_levels.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ss.odb $(TOP_OPENROAD) \
 	  $(TOP_FLOW)/repair.tcl)
 	$(call run_stage,$(TOP_LOGS)/5_1_repair_ff.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=5_1 \
-	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ss.odb OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
+	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ss.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ff.odb $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
+	$(call run_stage,$(TOP_LOGS)/5_1_repair_ff_shift.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=5_1 REPAIR_MODE=shift \
+	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ff.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ff_shift.odb $(TOP_OPENROAD) \
+	  $(TOP_FLOW)/repair.tcl)
+	$(call run_stage,$(TOP_LOGS)/5_1_repair_ss_slew.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=5_1 REPAIR_MODE=slew \
+	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ff_shift.odb OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
 	$(call top_reports,5_1_repair,$@,groute)
 
 # TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Run T5
