@@ -154,6 +154,9 @@ if {$mode eq "slew"} {
   # up to 400 ps. With the wire values fitted to the extraction, the estimate still read the
   # slews of run T9's slowest nets about a fifth short (median of the pins over 200 ps), so this
   # pass keeps 30% in hand.
+  # The func SDC holds scan_en at 0, and repair_design passes over the nets that a constant
+  # holds, the scan enables among them, so the constant is lifted for this pass.
+  unset_case_analysis [get_ports scan_en]
   set_max_transition 320 [current_design]
   repair_design -slew_margin 30 -cap_margin 20
 } elseif {$corner eq "ss"} {
