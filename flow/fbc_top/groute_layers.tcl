@@ -31,19 +31,3 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
-
-# Wire parasitics of the estimates on the global route, fitted to the extraction
-# The platform's per-layer values read the top's long wires short. On run T9's routed top, nets
-# with more than 85% of their length on one layer extracted at these values per um (platform in
-# brackets): M2 0.196 fF, 32.9 ohm (0.185, 46.2), M3 0.159, 32.5 (0.154, 36.3), M4 0.220, 24.4
-# (0.189, 20.3), M5 0.172, 20.8 (0.172, 19.3), M6 0.236, 15.8 (0.176, 11.9), M7 0.177, 14.2
-# (0.147, 12.5); M6 carries the input bus along the spine, densely. With the platform's values the
-# estimate read slews 1.35 to 1.5 times short on such nets, and 197 pins over the slew limit came
-# out at sign-off after a repair on the global route that had met it with 20% in hand (run T9).
-# In the libraries' units, as the platform gives them: kohm and fF per um.
-foreach {layer resistance capacitance} {
-  M2 3.29e-02 1.96e-01  M3 3.25e-02 1.59e-01  M4 2.44e-02 2.20e-01
-  M5 2.08e-02 1.72e-01  M6 1.58e-02 2.36e-01  M7 1.42e-02 1.77e-01
-} {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
-}

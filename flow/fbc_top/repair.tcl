@@ -11,8 +11,8 @@ set ::env(BUILD_DIR) $::env(TOP_BUILD)
 set corner $::env(REPAIR_CORNER)
 set stage $::env(REPAIR_STAGE)
 set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
-if {$mode ni {func shift slew} || ($mode eq "shift" && $corner ne "ff") || ($mode eq "slew" && $corner ne "ss")} {
-  error "REPAIR_MODE must be func, shift at ff or slew at ss, not $mode at $corner"
+if {$mode ni {func shift} || ($mode eq "shift" && $corner ne "ff")} {
+  error "REPAIR_MODE must be func, or shift at ff, not $mode at $corner"
 }
 open_top $::env(INPUT_DB) $corner
 set ::clock_tree_built 1
@@ -148,18 +148,7 @@ proc pins_or_ports {names} {
 
 # Setup is repaired in func mode. The shift paths get hold repair too, so the shift enable is
 # left free for hold.
-if {$mode eq "slew"} {
-  # Slew and capacitance at SS once more, after the hold passes. The delay cells that they put on
-  # high-fanout nets (the control registers' scan enables, in run T11's first try) drive them at
-  # up to 400 ps. With the wire values fitted to the extraction, the estimate still read the
-  # slews of run T9's slowest nets about a fifth short (median of the pins over 200 ps), so this
-  # pass keeps 30% in hand.
-  # The func SDC holds scan_en at 0, and repair_design passes over the nets that a constant
-  # holds, the scan enables among them, so the constant is lifted for this pass.
-  unset_case_analysis [get_ports scan_en]
-  set_max_transition 320 [current_design]
-  repair_design -slew_margin 30 -cap_margin 20
-} elseif {$corner eq "ss"} {
+if {$corner eq "ss"} {
   # The lane views give their input pins no slew limit, so the library's limit is set on the
   # whole design, with a fifth in hand for the routed wires.
   set_max_transition 320 [current_design]

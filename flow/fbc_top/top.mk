@@ -176,8 +176,10 @@ $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/stamps/5_1_global_route
 	$(call top_reports,5_1_global_route,$@,groute)
 
 # Repair on the global route's parasitics, with the moved and added cells routed again: levels,
-# then SS (slew, setup, hold), FF hold in func and in shift mode, slew at SS once more after the
-# hold cells, and FF hold once more after the slew buffers
+# then SS (slew, setup, hold), and FF hold in func and then in shift mode. Run T11 fitted the
+# estimate's wire values to the extraction and met slew at SS with about 800 buffers on the long
+# merge-stage nets; the detailed route then read twice T9's violations in the strip after three
+# rounds and was stopped. The slew misses left are mended by Vt swaps after routing (5_4_eco).
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_1_repair,$(TOP_BUILD)/5_1_global_route.odb $(TOP_FLOW)/repair.tcl \
   $(TOP_FLOW)/groute_layers.tcl $(TOP_FLOW)/levels.tcl $(TOP_LANE_CLOCK) $(TOP_FLOW)/report.tcl $(TOP_CORNER_FILES) \
   constraints/fbc_top.shift.sdc $(TOP_FLOW)/shift_enables.tcl $(TOP_TCL),hold $(TOP_HOLD_MARGIN_PS)))
@@ -191,13 +193,7 @@ $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
 	$(call run_stage,$(TOP_LOGS)/5_1_repair_ff.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=5_1 \
 	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ss.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ff.odb $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
 	$(call run_stage,$(TOP_LOGS)/5_1_repair_ff_shift.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=5_1 REPAIR_MODE=shift \
-	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ff.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ff_shift.odb $(TOP_OPENROAD) \
-	  $(TOP_FLOW)/repair.tcl)
-	$(call run_stage,$(TOP_LOGS)/5_1_repair_ss_slew.log,env $(TOP_ENV) REPAIR_CORNER=ss REPAIR_STAGE=5_1 REPAIR_MODE=slew \
-	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ff_shift.odb OUTPUT_DB=$(TOP_BUILD)/5_1_repair_ss_slew.odb $(TOP_OPENROAD) \
-	  $(TOP_FLOW)/repair.tcl)
-	$(call run_stage,$(TOP_LOGS)/5_1_repair_ff_last.log,env $(TOP_ENV) REPAIR_CORNER=ff REPAIR_STAGE=5_1 \
-	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ss_slew.odb OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
+	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ff.odb OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
 	$(call top_reports,5_1_repair,$@,groute)
 
 # TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Run T5
