@@ -235,7 +235,9 @@ $(TOP_BUILD)/5_3_extract.spef: $(TOP_BUILD)/stamps/5_3_extract
 # Every session times one corner in one mode, as sign-off does, and hands its cells' worst slack
 # to the sessions of the other corner in a TSV file under eco/. Hold goes first, in func and then
 # shift mode at FF, guarded by each cell's setup slack at SS. Setup goes last at SS, guarded by
-# hold at FF, so that it sees the setup that the hold swaps left. Misses deeper than the reach
+# hold at FF, so that it sees the setup that the hold swaps left. Then slew at SS (eco_slew.tcl):
+# the driver of each net over the limit steps to a faster Vt, guarded by hold at FF as timed after
+# the setup swaps. Misses deeper than the reach
 # are listed and left alone, since they need new cells and another detailed route. Ahead of the
 # swaps, the clock drivers of port registers earlier than TOP_ECO_PORT_SKEW_PS before the mean
 # arrival at SS step one Vt slower (sign-off allows 47.15 ps).
@@ -248,9 +250,12 @@ TOP_ECO_HOLD_GUARD_PS := 20
 TOP_ECO_SETUP_ROOM_PS := 50
 TOP_ECO_SLVT_CAP_PCT := 32
 TOP_ECO_PORT_SKEW_PS := 44
+# Slew swaps aim 5% under the limit, and keep 8 ps of hold at FF after their estimated cost
+TOP_ECO_SLEW_MARGIN_PCT := 5
+TOP_ECO_SLEW_HOLD_GUARD_PS := 8
 TOP_ECO_SETTINGS := setup $(TOP_ECO_SETUP_MARGIN_PS) $(TOP_ECO_SETUP_REACH_PS) hold $(TOP_ECO_HOLD_MARGIN_PS) \
   $(TOP_ECO_HOLD_REACH_PS) guard $(TOP_ECO_HOLD_GUARD_PS) room $(TOP_ECO_SETUP_ROOM_PS) slvt $(TOP_ECO_SLVT_CAP_PCT) \
-  skew $(TOP_ECO_PORT_SKEW_PS)
+  skew $(TOP_ECO_PORT_SKEW_PS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS)
 TOP_ECO_ENV := $(TOP_ENV) SPEF=$(TOP_BUILD)/5_3_extract.spef FILL_CELLS="$(TOP_FILL_CELLS)" \
   ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN_PS) ECO_SETUP_REACH=$(TOP_ECO_SETUP_REACH_PS) \
   ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN_PS) ECO_HOLD_REACH=$(TOP_ECO_HOLD_REACH_PS) \
@@ -265,7 +270,8 @@ $(call run_stage,$(TOP_LOGS)/5_4_eco_$(4)_$(1)_$(2).log,env $(TOP_ECO_ENV) ECO_C
 endef
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_4_eco,$(TOP_BUILD)/5_2_route_repair.odb \
-  $(TOP_BUILD)/5_3_extract.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_skew.tcl $(TOP_FLOW)/shift_enables.tcl \
+  $(TOP_BUILD)/5_3_extract.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_skew.tcl $(TOP_FLOW)/eco_slew.tcl \
+  $(TOP_FLOW)/shift_enables.tcl \
   constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc $(TOP_CORNER_FILES) $(TOP_TCL), \
   $(TOP_ECO_SETTINGS) fill $(TOP_FILL_CELLS)))
 $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
@@ -281,7 +287,13 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 	$(call top_eco,ss,func,$(TOP_ECO)/hold_func.odb,hold_func)
 	$(call top_eco,ff,shift,$(TOP_ECO)/hold_func.odb,hold,$(TOP_ECO)/hold.odb,\
 	  $(TOP_ECO)/hold_func_ss_func.tsv $(TOP_ECO)/before_ss_shift.tsv)
-	$(call top_eco,ss,func,$(TOP_ECO)/hold.odb,setup,$@,$(TOP_ECO)/hold_ff_func.tsv $(TOP_ECO)/hold_ff_shift.tsv)
+	$(call top_eco,ss,func,$(TOP_ECO)/hold.odb,setup,$(TOP_ECO)/setup.odb,$(TOP_ECO)/hold_ff_func.tsv \
+	  $(TOP_ECO)/hold_ff_shift.tsv)
+	$(call top_eco,ff,func,$(TOP_ECO)/setup.odb,pre_slew)
+	$(call top_eco,ff,shift,$(TOP_ECO)/setup.odb,pre_slew)
+	$(call run_stage,$(TOP_LOGS)/5_4_eco_slew_ss.log,env $(TOP_ECO_ENV) ECO_CORNER=ss INPUT_DB=$(TOP_ECO)/setup.odb \
+	  OUTPUT_DB=$@ ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
+	  ECO_GUARD="$(TOP_ECO)/pre_slew_ff_func.tsv $(TOP_ECO)/pre_slew_ff_shift.tsv" $(TOP_OPENROAD) $(TOP_FLOW)/eco_slew.tcl)
 	$(call top_eco,ss,func,$@,after)
 	$(call top_eco,ss,shift,$@,after)
 	$(call top_eco,ff,func,$@,after)
@@ -289,7 +301,7 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 	cat $(TOP_REPORTS)/5_4_eco_skew.txt $(foreach step,before after,$(foreach view,ss_func ss_shift ff_func ff_shift,\
 	  $(TOP_REPORTS)/5_4_eco_$(step)_$(view)_summary.txt)) $(TOP_REPORTS)/5_4_eco_hold_ff_func_swaps.txt \
 	  $(TOP_REPORTS)/5_4_eco_hold_ff_shift_swaps.txt $(TOP_REPORTS)/5_4_eco_setup_ss_func_swaps.txt \
-	  > $(TOP_REPORTS)/5_4_eco_summary.txt
+	  $(TOP_REPORTS)/5_4_eco_slew_ss.txt > $(TOP_REPORTS)/5_4_eco_summary.txt
 
 # 6 final database, parasitics and GDS with the lanes' layout, from the ECO's database
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_final,$(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/final.tcl \
