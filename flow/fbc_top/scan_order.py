@@ -176,10 +176,11 @@ summary = (f"{flops} flops of {scan_flops} in {len(report)} chains; hops across 
            f"{totals['before'][1]:.0f} um before, {totals['after'][1]:.0f} um after")
 print(summary)
 
+# The report keeps the format of scan_stitch.py's, which the scan shift check reads
 with open(os.environ["SCAN_REPORT"], "w") as out:
-    out.write(f"# {summary}\n# chain length first last\n")
+    out.write("# chain length first last\n")
     for index, chain in report:
-        out.write(f"{first_port + index} {len(chain)} {chain[0].getName()} {chain[-1].getName()}\n")
+        out.write(f"{index} {len(chain)} {chain[0].getName()} {chain[-1].getName()}\n")
     for index, chain in report:
         out.write(f"\n# chain {index}, scan_in[{first_port + index}] to scan_out[{first_port + index}], "
                   "every stage inverts\n")
