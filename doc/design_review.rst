@@ -449,7 +449,9 @@ is part of the specification.
      - serious
      - The timing ECO's shift-mode sessions hold only the scan flops'
        enables at 1 (T9: -2.3 to +5.5 ps at SS by Vt swaps). Sign-off still
-       reads -12.2 ps at FF and -8.6 ps at TT there (T9), beyond the swaps.
+       read -12.2 ps at FF and -8.6 ps at TT there (T9), so the repair on
+       the global route now has a hold session in shift mode at FF too
+       (T12: 22 buffers).
      - ``signoff`` slack of the top in shift mode.
    * - P25
      - Found at the top's sign-off (T8): the routed clock tree is slower
@@ -461,14 +463,35 @@ is part of the specification.
        route cost 2,200 cells and setup at SS (-46.5 ps), and T10 was
        stopped; a post-route hold ECO with new cells disturbed the whole
        route (7,100 violations after one round on T8's database). T9 leaves
-       -5.5 ps at FF.
+       -5.5 ps at FF (42 endpoints); T12, with fewer hold cells on scan
+       hops, -4.9 ps on one endpoint, lane 5's reset, whose two cells are
+       RVT already (flat timing reads it at -13.0 ps).
      - ``signoff`` slack of the top (hold at FF).
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in
        13 x 10 um next to the last output pins, 86% full, with 107 HB4xp67
        hold cells, 87 of them on scan paths.
      - serious
-     - Open. The top's chains are stitched by location before the clock
-       tree and not reordered along it, as the lane's are; the scan order
-       there, or the hold cells' place, has to change.
+     - Open. Stage 4_1_scan_order walks the top's chains again along the
+       built tree (hops across leaf nets 2,217 to 796), which took the
+       box's HB4xp67 cells from 152 to 69 and its rows from 85% to 81%
+       full (T12), but the markers stayed (125 of 130 after 16 rounds).
+       The box lies at the east end of the ``m_axis`` pin row with 240
+       flops beside it; fewer cells there, by a blockage or padding before
+       placement, is the next step.
      - The top's detailed route and ``signoff`` routing and LVS.
+   * - P27
+     - Found at the top's sign-off (T9): 197 pins over the slew limit at
+       SS after a repair on the global route that had met it with 20% in
+       hand. The global route's estimate read the slews of the long
+       merge-stage nets 1.35 to 1.5 times short; the extraction's wire
+       capacitance per um is 34% above the platform's value on M6 and 16
+       to 20% above on M4 and M7.
+     - serious
+     - Fitting the estimate's wire values to the extraction and meeting
+       slew on the global route took about 800 buffers and doubled the
+       detailed route's markers (T11, stopped). The timing ECO instead
+       swaps the drivers of nets over the limit to a faster Vt after
+       routing, guarded by hold at FF (T12: 167 pins to 47). The rest need
+       bigger drivers.
+     - ``signoff`` electrical of the top; the ECO's slew report.

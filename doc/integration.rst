@@ -317,29 +317,30 @@ level with the project's own checks.
 ======================  ===============  ===========================================================================
 item                    run              figure
 ======================  ===============  ===========================================================================
-routing                 T9               101 violations after 16 rounds, the router's bound for time: 93 in 13 x 10
-                                         um of the strip next to the last output pins, crowded with hold cells on
-                                         scan hops, 1 on M6 beside lane 4. The routing ECO stage does not converge
-                                         there.
-LVS, DRC                T9               13 shorts and 3 deck rules on M4 (14 markers in 164 of 820 windows), all at
-                                         those violations. T8's M6 errors and supply short over the lanes are gone.
-setup and hold          T9               Extracted, setup met at every corner (+7.5 ps at SS). Hold -5.5 ps at FF
-                                         in func mode (42 endpoints), and -8.6 ps at TT and -12.2 ps at FF in shift
-                                         mode on the AXI4-Lite inputs.
-clocks                  T9               Met: port registers within 26.2 ps of the mean arrival at SS against
-                                         47.15 ps.
-slew                    T9               197 pins over the 320 ps slew limit at SS (worst 409 ps), on merge-stage
-                                         nets, and 1 at FF. The capacitance limit is met.
-static drop             T9               Met: 1.140% on VDD and 1.639% on VSS against 2.1% at virus power.
-own drop check          T9               Met: 1.426% on VDD and 1.363% on VSS at the top against 2.625%, and 1.400%
+routing                 T12              130 violations after 16 rounds, the router's bound for time: 125 in 19 x 9
+                                         um at the east end of the m_axis pin row, beside 240 flops of the output
+                                         stage and merge stages 0 and 1; 1 on M6 beside lane 4.
+LVS, DRC                T12              14 shorts, 13 of them there and 1 between two lane outputs on M7; 5 deck
+                                         rules on M4, V3 and V4 (27 markers in 164 of 820 windows), all there.
+setup and hold          T12              Extracted, setup met at every corner and mode (+10.4 ps at SS), hold met
+                                         in shift mode. Hold -4.9 ps at FF on one endpoint, lane 5's reset.
+clocks                  T12              Met: port registers within 31.8 ps of the mean arrival at SS against
+                                         47.15 ps; clock slew 56.5 ps at TT against 60.
+slew                    T12              46 pins over the 320 ps slew limit at SS (worst 409 ps), on merge-stage
+                                         nets, and 7 at TT and at FF. The capacitance limit is met.
+static drop             T12              Met: 1.166% on VDD and 1.637% on VSS against 2.1% at virus power.
+own drop check          T12              Met: 1.457% on VDD and 1.360% on VSS at the top against 2.625%, and 1.400%
                                          at most in a lane copy with the lane's own drop against 3%, at 1.25 times
                                          virus power.
-flat timing             T9, L5           In func, setup -10.5 ps at SS on a pixel input, where the flat load puts the
-                                         mean clock arrival 54 ps later than sign-off, and hold -5.5 ps at FF as
-                                         sign-off. Shift mode passes. The lane's hold margin for flat timing is
-                                         +3.1 ps against the 8 ps aimed at (L5).
-power ratio, top        T9               Met: 160.838 over 108.937 mW, 1.476, each lane at its own run of the
-                                         workload.
-scan shift, top         T9               Passes, 172 of 172 chains, on a database whose routing is not clean.
+flat timing             T12, L5          In func, setup -33.8 ps at SS on a pixel input, where the flat load puts
+                                         the lanes' registers into the mean clock arrival that the port budgets
+                                         count from. Hold -13.0 ps at FF in both modes on lane 5's reset inside
+                                         the lane (-4.9 ps through the lane's view). The lane's hold margin for
+                                         flat timing is +3.1 ps (L5).
+power ratio, top        T9               Met: 1.476 (160.838 over 108.937 mW), each lane at its own workload's
+                                         power. Not measured on T12: the machine that held T12's databases was
+                                         replaced while the check ran.
+scan shift, top         T12              Passes, 172 of 172 chains along the new order, on a database whose routing
+                                         is not clean.
 sign-off record                          ``runs/signoff.csv`` gets the top's row only from a passing run.
 ======================  ===============  ===========================================================================

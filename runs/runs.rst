@@ -168,3 +168,23 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 58,425 router after round 0 (T9: 35,217)
      - 25,197 cells after repair (taps aside)
+   * - T11
+     - fbc_top, T9's tree, chains along the tree, wire values fitted to the extraction, slew met on the global route
+     - 7b1fc90, 858312a
+     - detailed route, stopped after its third round
+     - -14.8 (global route's parasitics, after repair on them)
+     - -406.2 (global route's parasitics)
+     - +31.4 (SS), +10.1 (FF), global route's parasitics
+     - 0
+     - 60,248 / 35,093 / 28,782 router after rounds 0 to 2 (T9: 35,217 / 15,805 / 13,466)
+     - 23,032 cells after repair (taps aside)
+   * - T12
+     - fbc_top, T9's tree, chains along the tree, shift-mode hold on the global route, slew ECO
+     - 7631be0, 39afa86, b34a385
+     - GDS, whole sign-off (see its record)
+     - -18.2 (global route's parasitics, after repair on them); +10.4 (extracted, SS, after the timing ECO)
+     - 0 (extracted, SS)
+     - -4.9 (FF, func and shift, one lane reset), sign-off; shift-mode AXI4-Lite inputs met
+     - 0 (after the tree and after repair)
+     - 130 router after 16 rounds, 125 of them at the east end of the output pins; LVS 14 shorts
+     - 22,222 cells after repair (taps aside)

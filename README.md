@@ -15,35 +15,39 @@ hardened once and placed eight times in the top `fbc_top`.
 **Status: the lane is signed off; the top is not.** `fbc_lane` passes its
 whole sign-off run on the replayed virus vectors (run T7, `SIGNOFF PASS
 fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`. The
-top's last whole sign-off run (T9, `SIGNOFF FAIL fbc_top: 22 passed`) passes
-the static drop (1.140% on VDD and 1.639% on VSS against 2.1%), setup at
-every corner (+7.5 ps at SS) and, for the first time, the port registers'
-skew (26.2 ps against 47.15). The clocks check fails only on its now unused
-pending row. Still open, each with its figure in `signoff/pending`:
+top's last whole sign-off run (T12, `SIGNOFF OPEN fbc_top: 24 passed`) passes setup at every
+corner and mode, hold in shift mode (the AXI4-Lite inputs, open in T9), the
+port registers' skew, the clocks check and the static drop
+(1.166% on VDD and 1.637% on VSS against 2.1%). Still open, each with its figure in
+`signoff/pending`:
 
-- 77 routing markers (the router's 101), 13 LVS shorts and 14 DRC markers
-  on M4. All the shorts and DRC markers and 73 of the routing markers lie
-  in 13 x 10 um of the strip next to the last output pins, where hold cells
-  on scan paths fill the rows to 86%; two more lie in the strip close by,
-  and two on M6 beside lane 4, as in T8.
-- Hold: 5.5 ps at FF in func mode, and 8.6 ps at TT and 12.2 ps at FF on
-  AXI4-Lite inputs in shift mode.
-- Slew on 197 pins at SS (worst 409 ps against 320) and 1 at FF.
+- 130 routing violations after 16 rounds (sign-off's check reads 99), 14 LVS
+  shorts and 27 DRC markers in 5 rules on M4, V3 and V4.
+  125 of the violations, 13 of the shorts and every DRC marker lie in 19 x 9 um at the east
+  end of the `m_axis` pin row, beside 240 flops of the output stage and
+  merge stages 0 and 1. Walking the top's scan chains along the built tree
+  took that box from 85% to 80% full and its hold cells from 152 to 69, but
+  the markers stayed. One short joins two lane outputs on M7, and one
+  marker lies on M6 beside lane 4, as in T8 and T9.
+- Hold: one endpoint at FF, -4.9 ps on lane 5's reset, whose flop and
+  inverter are RVT already (T9: 42 endpoints, -5.5 ps).
+- Slew: 46 pins at SS (worst 409 ps against 320) and 7 at TT and FF, after
+  the timing ECO's slew swaps (T9: 197 at SS); their drivers are SLVT
+  already or held by hold at FF, and need bigger cells.
 
-Run T9 keeps the core M6 straps off the lanes, which closed T8's M6 DRC
-errors and its short from VDD to a lane input, and its timing ECO now times
-the control registers in shift mode; see
-`runs/T9_T10_top_grid_over_lanes_and_hold_margin.rst`. Run T10 tried a wider
-hold and slew margin on the global route and was stopped: it cost 2,200
-cells and 28 ps of setup. T9's databases are rebuilt by `make
+Run T12 walks the top's chains again along the built tree, repairs hold in
+shift mode on the global route, and mends slew after routing by Vt swaps;
+see `runs/T11_T12_top_scan_order_and_slew.rst`. Run T11 met slew on the
+global route instead, with about 800 buffers, and was stopped: its detailed
+route ran at twice T9's violations. T12's databases are rebuilt by `make
 TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds`, since its route was
 bounded at 16 rounds for time. The RTL is frozen at commit 93fb886, with the
 outline and pin order in `doc/outline.rst`. Figures below come from the runs
 named, on the commits given in `runs/runs.rst`.
 
-![fbc_top placement by unit and region, final database of run T9](doc/images/fbc_top_placement.png)
+![fbc_top placement by unit and region, final database of run T12](doc/images/fbc_top_placement.png)
 
-![fbc_top global-route congestion, run T9](doc/images/fbc_top_congestion.png)
+![fbc_top global-route congestion, run T12](doc/images/fbc_top_congestion.png)
 
 ## Targets and results
 
@@ -55,22 +59,22 @@ named, on the commits given in `runs/runs.rst`.
 | static drop in a lane | <= 0.3% at virus power | 0.286% VDD, 0.281% VSS (virus vectors) | T7 |
 | lane DRC, LVS, routing, slew | clean | clean | L5 |
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
-| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup -1.5 ps, hold +19.7 ps (SS); hold +9.6 ps (FF) | T9 |
-| setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -18.4 ps, hold +21.6 ps (SS); hold +10.0 ps (FF); before repair -21.9 and +21.3 ps (SS) | T9 |
-| sign-off, top | `SIGNOFF PASS` | not signed off: routing, LVS, DRC, slack and electrical open (see `signoff/pending`); 22 checks pass, IR among them, and clocks fails only on its unused pending row | T9 |
-| setup and hold, top (extracted, sign-off) | slack >= 0 | setup +7.5 ps (SS, func); hold +23.3 ps (SS) and -5.5 ps (FF, 42 endpoints) in func mode; in shift mode +4.7 ps (SS), -8.6 ps (TT) and -12.2 ps (FF) on AXI4-Lite inputs (T8: -28.0 ps at FF, -41.6 ps in shift mode) | T9 |
-| top detailed route | no violation | 101 violations after 16 rounds, 93 of them next to the last output pins (T8: 11 after 16) | T9 |
-| top port registers from the mean arrival | within 47.15 ps (5%) | 26.2 ps at SS (`u_out_stage.out_data_q[255]`, latest) (T8: 48.1 ps) | T9 |
+| setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup -1.7 ps, hold +17.6 ps (SS); hold +9.9 ps (FF) | T12 |
+| setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -18.2 ps (TNS -202.6), hold +22.6 ps (SS); hold +10.1 ps (FF) | T12 |
+| sign-off, top | `SIGNOFF PASS` | not signed off (`SIGNOFF OPEN`, 24 checks pass, clocks and IR among them): routing, LVS, DRC, slack and electrical open (see `signoff/pending`) | T12 |
+| setup and hold, top (extracted, sign-off) | slack >= 0 | setup +10.4 ps (SS, func), met in every mode and corner; hold met in shift mode, the AXI4-Lite inputs included; hold -4.9 ps at FF on one endpoint, lane 5's reset, in both modes (T9: -5.5 ps on 42 in func, -12.2 ps in shift) | T12 |
+| top detailed route | no violation | 130 violations after 16 rounds, 125 of them at the east end of the output pins (T9: 101) | T12 |
+| top port registers from the mean arrival | within 47.15 ps (5%) | 31.8 ps at SS (`u_header.out_data_q[45]`, earliest) | T12 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
-| top's own logic | about 16,000 cells | 13,292 synthesized, 23,015 after the tree and repair, taps aside | T1, T9 |
-| SLVT share | <= 32% each level | lane 4.0%, top 6.8% (final databases) | L5, T9 |
+| top's own logic | about 16,000 cells | 13,292 synthesized, 22,222 after the tree and repair, taps aside | T1, T12 |
+| SLVT share | <= 32% each level | lane 4.0%, top 7.4% (final databases) | L5, T12 |
 | scan chains | <= 400 flops | lane 20 of 314 to 315; top 12 of 284 to 285, lane chains 317 at the top | L2, T4 |
 | lane utilization | 58% at start | 58.0% at floorplan, 62% routed | L2, L5 |
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
-| static drop at the top | <= 2.1% at virus power | 1.140% (VDD, spine bus repeaters), 1.639% (VSS, at the header SRAM), fed over each bump's pad (T6: 2.51% and 2.67%) | T9 |
+| static drop at the top | <= 2.1% at virus power | 1.166% (VDD, spine bus repeaters), 1.637% (VSS, at the header SRAM), fed over each bump's pad (T6: 2.51% and 2.67%) | T12 |
 | channel load at global route | <= 80% of usable tracks | after the tree: strip 46 to 68%, gather channel 16 to 47%, spine 16 to 65%, north channel 17 to 50%, centre column 40%, M7 over each south lane 37 to 43%; overflow 0 | T8 |
 | virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW); top 1.476 (160.838 over 108.937 mW) with each lane at its own workload's power, both on the replayed vectors | T7, T9 |
 | lane power, virus workload | | 15.72 mW at TT (replayed vectors) | T7 |
@@ -91,46 +95,60 @@ generator, the own drop check and the drop maps (`runs/drop_maps_T6.rst`, `runs/
 the hand-off views (`make handoff`), the integration notes
 (`doc/integration.rst`), and CI.
 
-Closed at the top's sign-off in runs T8 and T9, which had been open in T6:
+Closed at the top's sign-off in runs T8, T9 and T12, which had been open in
+T6:
 
-- Static drop: 1.140% on VDD and 1.639% on VSS against 2.1% (T9). The M5
+- Static drop: 1.166% on VDD and 1.637% on VSS against 2.1% (T12). The M5
   pairs stand 3.0 um apart, and M8 and M9 are wider.
-- Setup at every corner and mode: +7.5 ps at SS (T9), against -1,683 ps in
-  T6.
-- The lanes' reset hold: the merge cells no longer detour around the lanes,
-  and the clock levels are balanced again on the global route.
-- Port registers: 26.2 ps from the mean arrival at SS against 47.15 (T9).
+- Setup at every corner and mode: +10.4 ps at SS (T12), against -1,683 ps
+  in T6.
+- Hold in shift mode, the AXI4-Lite inputs included (T12; -12.2 ps at FF
+  in T9): the repair on the global route has a shift-mode session at FF.
+- The lanes' reset hold through the merge cells: they no longer detour
+  around the lanes, and the clock levels are balanced again on the global
+  route.
+- Port registers: 31.8 ps from the mean arrival at SS against 47.15
+  (T12), and the whole clocks check passes.
 - M6 over the lanes: the core M6 straps stop at the lane edges, which
   closed T8's M6 DRC errors and its short from VDD to a lane input (T9).
 
 Open, with their rows in `signoff/pending`:
 
 - Routing, LVS and DRC. The detailed route was stopped after 16 rounds for
-  time, with 101 violations (sign-off's check reads 77). 93 lie in 13 x 10
-  um of the strip next to the last output pins, 86% full, where 87 HB4xp67
-  hold cells sit on scan paths, and one lies on M6
-  beside lane 4's obstruction, as in T8. LVS finds 13 shorts and the deck 14
-  M4 markers, all in that box. The routing ECO stage (`make
-  top-route-repair`) does not converge there (from 101, 1,044 violations
-  after its first pass and 128 after ten). The scan order or the hold cells' place there has
-  to change.
-- Hold: -5.5 ps at FF in func mode (42 endpoints, on cells already RVT), and
-  in shift mode -8.6 ps at TT and -12.2 ps at FF on the AXI4-Lite inputs to
-  `u_axil_regs`. The routed clock tree is slower than the global route's
-  estimate on its long gated branches. A late clock derate of 1.15 in the
-  hold repair on the global route cost 2,200 cells and 28 ps of setup (run
-  T10, stopped), and a hold ECO with new cells on the routed database
-  disturbed the whole route; neither is in the flow.
-- Slew: 197 pins over 320 ps at SS (worst 409 ps), on merge-stage nets, and
-  one clock gate's test enable at FF (320.5 ps).
-- The project's own checks on T9 (`make own-checks`): 8 pass, and flat
-  timing fails. Its hold at FF is sign-off's (-5.5 ps). Its setup at SS
-  reads -10.5 ps on `s_axis_tvalid` to `u_distributor.valid_q[2]`: loaded
-  flat, the lanes' registers join the mean clock arrival that the port
-  budgets count from (604 ps against sign-off's 550), which moves every
-  input budget later. T8's lane scan input miss is gone.
+  time, with 130 violations (sign-off's check reads 99). 125 lie in x =
+  105.9 to 124.7 um, y = 0.1 to 8.6 um, at the east end of the `m_axis`
+  pin row, beside 240 flops of the output stage and merge stages 0 and 1;
+  LVS finds 13 shorts there and one between two lane outputs on M7 at
+  (92.4, 20.5), and the deck 27 markers in 5 rules on M4, V3 and V4, all in
+  that box. One marker lies on M6 beside lane 4's obstruction, as in T8
+  and T9. Walking the top's chains along the built tree (T12) took the box
+  from 85% to 80% full and its HB4xp67 cells from 152 to 69, without
+  fewer markers: the next step is fewer cells beside those pins, by a
+  partial blockage or padding over the box before placement. The routing
+  ECO stage (`make top-route-repair`) did not converge there on T9.
+- Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
+  `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
+  already; flat timing reads it at -13.0 ps. A post-route hold ECO with new
+  cells disturbed the whole route on T8's database, and is not in the flow.
+- Slew: 46 pins over 320 ps at SS (worst 409 ps) and 7 at TT and at FF
+  (worst 350.5 ps on a clock gate's test enable at FF), after the ECO's
+  slew swaps (167 pins before them). Their drivers are SDFHx1 flops already
+  SLVT, flops held by their hold at FF, and two buffers already SLVT; they
+  need bigger drivers. Meeting slew on the global route instead took about
+  800 buffers and doubled the detailed route's violations (T11, stopped).
+- The project's own checks on T12 (`make own-checks`): four-state, scan
+  shift (172 of 172 top chains, 20 of 20 lane chains), Vt share at both
+  levels and the drop checks at both levels pass. The power-ratio checks
+  were not measured on T12: the machine that held its databases was
+  replaced while they ran (T9's ratio stands in the table).
+  Flat timing fails: its hold at FF, in both modes, is the lane reset
+  above, 8 ps worse than through the lane's view (-13.0 ps), and its setup
+  at SS reads -33.8
+  ps on `s_axis_tvalid` to `u_distributor.valid_q[2]`, where the flat load
+  puts the lanes' registers into the mean clock arrival that the port
+  budgets count from.
 - The lane's hold margin for flat timing: the lane holds +3.1 ps at FF alone
-  (L5), where flat timing has read hold inside a block 4 to 6 ps worse.
+  (L5), where flat timing has read hold inside a block 4 to 8 ps worse.
 
 ## Building and testing
 
