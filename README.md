@@ -39,9 +39,13 @@ Run T12 walks the top's chains again along the built tree, repairs hold in
 shift mode on the global route, and mends slew after routing by Vt swaps;
 see `runs/T11_T12_top_scan_order_and_slew.rst`. Run T11 met slew on the
 global route instead, with about 800 buffers, and was stopped: its detailed
-route ran at twice T9's violations. T12's databases are rebuilt by `make
-TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds`, since its route was
-bounded at 16 rounds for time. The RTL is frozen at commit 93fb886, with the
+route ran at twice T9's violations. T12's databases were built by `make
+TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds` at commit b34a385,
+since its route was bounded at 16 rounds for time. The flow after that
+commit is run T13's (a lower placement density at the east end of the
+output pins, an own hold margin for the lanes' resets, drivers one size up
+where the global route's slew runs high, 12 threads), whose figures are not
+in yet. The RTL is frozen at commit 93fb886, with the
 outline and pin order in `doc/outline.rst`. Figures below come from the runs
 named, on the commits given in `runs/runs.rst`.
 
