@@ -465,7 +465,10 @@ is part of the specification.
        route (7,100 violations after one round on T8's database). T9 leaves
        -5.5 ps at FF (42 endpoints); T12, with fewer hold cells on scan
        hops, -4.9 ps on one endpoint, lane 5's reset, whose two cells are
-       RVT already (flat timing reads it at -13.0 ps).
+       RVT already (flat timing reads it at -13.0 ps). T13 held the eight
+       lane resets alone to 70 ps at FF on the global route (12 hold
+       buffers); its route was stopped before extraction, so the margin is
+       unmeasured, and the flow went back to T12's.
      - ``signoff`` slack of the top (hold at FF).
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in
@@ -477,8 +480,12 @@ is part of the specification.
        box's HB4xp67 cells from 152 to 69 and its rows from 85% to 81%
        full (T12), but the markers stayed (125 of 130 after 16 rounds).
        The box lies at the east end of the ``m_axis`` pin row with 240
-       flops beside it; fewer cells there, by a blockage or padding before
-       placement, is the next step.
+       flops beside it. A partial placement blockage at 60% over the box
+       for the first global placement (T13) took it to 54% full at the
+       global route, against 82%, with 876 more cells in the top; its
+       detailed route ran above T12's at every round and at half the pace
+       and was stopped after six rounds, before the router reported its
+       markers. Open; the flow went back to T12's.
      - The top's detailed route and ``signoff`` routing and LVS.
    * - P27
      - Found at the top's sign-off (T9): 197 pins over the slew limit at
@@ -493,5 +500,22 @@ is part of the specification.
        detailed route's markers (T11, stopped). The timing ECO instead
        swaps the drivers of nets over the limit to a faster Vt after
        routing, guarded by hold at FF (T12: 167 pins to 47). The rest need
-       bigger drivers.
+       bigger drivers: T13 put 204 drivers one size up on the global route
+       where the slew read over 213 ps, unmeasured after extraction since
+       its route was stopped. Open.
      - ``signoff`` electrical of the top; the ECO's slew report.
+   * - P28
+     - Found in the repair on the global route (T13): the port budgets
+       count from the clock arrival at a register that the signoff tool's
+       ``at_mean_arrival`` chooses when the SDC is read. The repair reads
+       the SDC before the wires are estimated, and the register chosen
+       then sits 16 ps after the mean at FF on the global route, so the
+       input ports' hold looks 16 ps better to the repair than to the
+       stage's report and to sign-off (lane scan inputs +14.2 against
+       -1.8 ps).
+     - minor
+     - Open. With the SDC read after the estimate, ``repair_timing -hold``
+       found 142 endpoints short, inserted no buffer and read them met
+       afterwards, so the order stays; the timing ECO reads the SDC after
+       the extracted parasitics and mends what is left by Vt swaps.
+     - The stage reports of 5_1 at FF; ``signoff`` slack of the top.

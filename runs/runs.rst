@@ -188,3 +188,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0 (after the tree and after repair)
      - 130 router after 16 rounds, 125 of them at the east end of the output pins; LVS 14 shorts
      - 22,222 cells after repair (taps aside)
+   * - T13
+     - fbc_top, lane rebuilt (L5's figures), partial blockage at the east end of the output pins, lane resets held to 70 ps at FF, drivers one size up on the global route's slew
+     - d54b823
+     - detailed route, stopped during its seventh round
+     - +21.1 (global route's parasitics, after repair on them)
+     - 0 (global route's parasitics)
+     - +18.7 (SS), -2.0 (FF, lane scan inputs), global route's parasitics
+     - 0
+     - 35,159 / 16,464 / 14,432 / 7,659 / 5,790 / 5,336 router after rounds 0 to 5 (T12: 33,042 / 15,485 / 12,465 / 6,222 / 4,490 / 3,457)
+     - 23,098 cells after repair (taps aside)

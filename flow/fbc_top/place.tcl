@@ -174,30 +174,6 @@ dict for {name stages} $owners {
 foreach box [list $north $west_bottom $west_top] {
   odb::dbBlockage_create $block {*}$box
 }
-
-# The east end of the output pin row, at a lower density
-# In T9 and T12 almost every routing violation left after 16 rounds (125 of 130 in T12), every
-# LVS short but one and every DRC marker lay in x = 105.9 to 124.7 um, y = 0.1 to 8.6 um: the east
-# end of the m_axis pins (M5, the last at x = 111.5 um), where the output stage's and merge stages
-# 0 and 1's flops crowd in beside the pins, 80 to 85% of the rows full. Fewer hold cells there
-# (T12) did not take the markers away. A partial blockage from 10 um west of the last pin to
-# 16 um east of it, 10 um up from the strip's edge, leaves the placer PIN_END_DENSITY percent of
-# its sites. It holds for this placement only; the legalizer and the later repairs do not see it.
-set pin_end 0
-foreach bterm [$block getBTerms] {
-  if {[string match m_axis_* [$bterm getName]]} {
-    set pin_end [expr {max($pin_end, [[$bterm getBBox] xMax])}]
-  }
-}
-if {$pin_end == 0} { error "no m_axis pins placed" }
-set pin_end_density 60
-set pin_end_box [list [expr {$pin_end - [ord::microns_to_dbu 10.0]}] [lindex $strip 1] \
-  [expr {$pin_end + [ord::microns_to_dbu 16.0]}] [expr {[lindex $strip 1] + [ord::microns_to_dbu 10.0]}]]
-set pin_end_blockage [odb::dbBlockage_create $block {*}$pin_end_box]
-$pin_end_blockage setMaxDensity $pin_end_density
-lassign [lmap value $pin_end_box {ord::dbu_to_microns $value}] box_x0 box_y0 box_x1 box_y1
-puts [format "output pin end: partial blockage at %d%% over x %.2f to %.2f um, y %.2f to %.2f um" \
-  $pin_end_density $box_x0 $box_x1 $box_y0 $box_y1]
 global_placement -density 0.78 -routability_driven
 
 foreach blockage [$block getBlockages] {

@@ -4,10 +4,7 @@ TOP_FLOW := flow/fbc_top
 TOP_BUILD := $(BUILD)/fbc_top
 TOP_REPORTS := $(TOP_BUILD)/reports
 TOP_LOGS := $(TOP_BUILD)/logs
-# Runs repeat exactly at a fixed thread count. Up to T12 the top ran with 8; from T13 with 12 of the
-# machine's 15 cores, since the detailed route is most of a top run and the lane's sign-off needs
-# only the rest beside it.
-TOP_THREADS := 12
+TOP_THREADS := 8
 TOP_HOLD_MARGIN_PS := 10
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit

@@ -14,7 +14,9 @@ hardened once and placed eight times in the top `fbc_top`.
 
 **Status: the lane is signed off; the top is not.** `fbc_lane` passes its
 whole sign-off run on the replayed virus vectors (run T7, `SIGNOFF PASS
-fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`. The
+fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`;
+rebuilt from committed files on a new machine for run T13, it passed again
+with the same figures (setup +17.8 ps, hold +3.1 ps, 15.722 mW). The
 top's last whole sign-off run (T12, `SIGNOFF OPEN fbc_top: 24 passed`) passes setup at every
 corner and mode, hold in shift mode (the AXI4-Lite inputs, open in T9), the
 port registers' skew, the clocks check and the static drop
@@ -39,14 +41,17 @@ Run T12 walks the top's chains again along the built tree, repairs hold in
 shift mode on the global route, and mends slew after routing by Vt swaps;
 see `runs/T11_T12_top_scan_order_and_slew.rst`. Run T11 met slew on the
 global route instead, with about 800 buffers, and was stopped: its detailed
-route ran at twice T9's violations. T12's databases were built by `make
-TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds` at commit b34a385,
-since its route was bounded at 16 rounds for time. The flow after that
-commit is run T13's (a lower placement density at the east end of the
-output pins, an own hold margin for the lanes' resets, drivers one size up
-where the global route's slew runs high, 12 threads), whose figures are not
-in yet. The RTL is frozen at commit 93fb886, with the
-outline and pin order in `doc/outline.rst`. Figures below come from the runs
+route ran at twice T9's violations. T12's databases are rebuilt by `make
+TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds`, since its route was
+bounded at 16 rounds for time. Run T13 (commit d54b823) lowered the
+placement density at the east end of the output pins (that box 54% full at
+the global route, against 82% in T12), held the lanes' resets to their own
+70 ps of hold at FF and put 204 drivers one size up where the global
+route's slew ran high; its detailed route ran above T12's violations at
+every round and at half the pace, and was stopped after six rounds, so the
+flow went back to T12's; see
+`runs/T13_top_pin_end_density_and_lane_resets.rst`. The RTL is frozen at
+commit 93fb886, with the outline and pin order in `doc/outline.rst`. Figures below come from the runs
 named, on the commits given in `runs/runs.rst`.
 
 ![fbc_top placement by unit and region, final database of run T12](doc/images/fbc_top_placement.png)
@@ -127,19 +132,34 @@ Open, with their rows in `signoff/pending`:
   that box. One marker lies on M6 beside lane 4's obstruction, as in T8
   and T9. Walking the top's chains along the built tree (T12) took the box
   from 85% to 80% full and its HB4xp67 cells from 152 to 69, without
-  fewer markers: the next step is fewer cells beside those pins, by a
-  partial blockage or padding over the box before placement. The routing
+  fewer markers. A partial placement blockage over the box (T13) took it
+  to 54% full at the global route, but that run's detailed route ran above
+  T12's at every round and at half the pace and was stopped after six
+  rounds, before the router reported where its markers lay. The routing
   ECO stage (`make top-route-repair`) did not converge there on T9.
 - Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
   `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
   already; flat timing reads it at -13.0 ps. A post-route hold ECO with new
   cells disturbed the whole route on T8's database, and is not in the flow.
+  T13 held the eight lane resets to 70 ps at FF on the global route (12
+  hold buffers), which its stopped route left unmeasured after extraction.
 - Slew: 46 pins over 320 ps at SS (worst 409 ps) and 7 at TT and at FF
   (worst 350.5 ps on a clock gate's test enable at FF), after the ECO's
   slew swaps (167 pins before them). Their drivers are SDFHx1 flops already
   SLVT, flops held by their hold at FF, and two buffers already SLVT; they
   need bigger drivers. Meeting slew on the global route instead took about
   800 buffers and doubled the detailed route's violations (T11, stopped).
+  T13 put 204 drivers one size up instead where the global route's slew
+  read over 213 ps (141 of them scan flops to SDFHx2), unmeasured after
+  extraction since its route was stopped.
+- The repair on the global route reads the SDC before the wires are
+  estimated, so the register that `at_mean_arrival` chooses as the port
+  budgets' reference sits 16 ps after the mean at FF, and the input ports'
+  hold looks 16 ps better to the repair than to sign-off (T13: the lane
+  scan inputs at -2.0 ps in the stage's report, met in the repair).
+  Reading it after the estimate left `repair_timing -hold` inserting no
+  buffer for endpoints that it had found short; the ECO's hold swaps mend
+  what is left after routing.
 - The project's own checks on T12 (`make own-checks`): four-state, scan
   shift (172 of 172 top chains, 20 of 20 lane chains), Vt share at both
   levels and the drop checks at both levels pass. The power-ratio checks
