@@ -483,9 +483,10 @@ is part of the specification.
        flops beside it. A partial placement blockage at 60% over the box
        for the first global placement (T13) took it to 54% full at the
        global route, against 82%, with 876 more cells in the top; its
-       detailed route ran above T12's at every round and at half the pace
-       and was stopped after six rounds, before the router reported its
-       markers. Open; the flow went back to T12's.
+       detailed route stayed above T12's at every round, converging at
+       about half its pace, and was stopped after eight rounds (4,498
+       violations, T12 1,970), before the router reported its markers.
+       Open; the flow went back to T12's.
      - The top's detailed route and ``signoff`` routing and LVS.
    * - P27
      - Found at the top's sign-off (T9): 197 pins over the slew limit at

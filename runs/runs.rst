@@ -191,10 +191,10 @@ with ideal clocks. A dash means the stage was not reached.
    * - T13
      - fbc_top, lane rebuilt (L5's figures), partial blockage at the east end of the output pins, lane resets held to 70 ps at FF, drivers one size up on the global route's slew
      - d54b823
-     - detailed route, stopped during its seventh round
+     - detailed route, stopped at the start of its ninth round
      - +21.1 (global route's parasitics, after repair on them)
      - 0 (global route's parasitics)
      - +18.7 (SS), -2.0 (FF, lane scan inputs), global route's parasitics
      - 0
-     - 35,159 / 16,464 / 14,432 / 7,659 / 5,790 / 5,336 router after rounds 0 to 5 (T12: 33,042 / 15,485 / 12,465 / 6,222 / 4,490 / 3,457)
+     - 35,159 / 16,464 / 14,432 / 7,659 / 5,790 / 5,336 / 4,802 / 4,498 router after rounds 0 to 7 (T12: 33,042 / 15,485 / 12,465 / 6,222 / 4,490 / 3,457 / 2,463 / 1,970)
      - 23,098 cells after repair (taps aside)

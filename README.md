@@ -47,12 +47,12 @@ bounded at 16 rounds for time. Run T13 (commit d54b823) lowered the
 placement density at the east end of the output pins (that box 54% full at
 the global route, against 82% in T12), held the lanes' resets to their own
 70 ps of hold at FF and put 204 drivers one size up where the global
-route's slew ran high; its detailed route ran above T12's violations at
-every round and at half the pace, and was stopped after six rounds, so the
-flow went back to T12's; see
+route's slew ran high; its detailed route stayed above T12's violations at
+every round, converging at about half T12's pace, and was stopped after
+eight rounds, so the flow went back to T12's; see
 `runs/T13_top_pin_end_density_and_lane_resets.rst`. The RTL is frozen at
-commit 93fb886, with the outline and pin order in `doc/outline.rst`. Figures below come from the runs
-named, on the commits given in `runs/runs.rst`.
+commit 93fb886, with the outline and pin order in `doc/outline.rst`.
+Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 
 ![fbc_top placement by unit and region, final database of run T12](doc/images/fbc_top_placement.png)
 
@@ -134,8 +134,8 @@ Open, with their rows in `signoff/pending`:
   from 85% to 80% full and its HB4xp67 cells from 152 to 69, without
   fewer markers. A partial placement blockage over the box (T13) took it
   to 54% full at the global route, but that run's detailed route ran above
-  T12's at every round and at half the pace and was stopped after six
-  rounds, before the router reported where its markers lay. The routing
+  T12's at every round (4,498 after round 7, against 1,970) and was
+  stopped after eight rounds, before the router reported where its markers lay. The routing
   ECO stage (`make top-route-repair`) did not converge there on T9.
 - Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
   `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
