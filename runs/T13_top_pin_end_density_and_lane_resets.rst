@@ -59,8 +59,20 @@ fullest windows of 20 x 9 um in the strip at T13's global route::
     x  85-105, y 0-9     81.2%
     x 121-141, y 0-9     75.0%
 
-T12's windows outside the box were not measured, so whether these rose is
-not known. The global route had no overflow; the strip's channel load at its
+T12's windows at the global route were not measured. At placement they
+can be compared: T12's ``place.tcl`` was run again on T13's
+``3_2_repeaters.odb`` (the same netlist), outside the flow::
+
+                                    T12's placement         T13's placement
+    box x 105-125, y 0-9            820 cells, 73.6%        514 cells, 44.6%
+    fullest 20 x 9 um windows       77.0%, 76.4%, 76.1%     77.1%, 76.5%, 76.1%
+    merge-stage cells outside       108 of 8,550            191 of 8,550
+      the strip
+
+So at placement the blockage moved the box's cells without making another
+window fuller than T12's fullest, but it pushed 83 more merge-stage cells
+out of the strip, whose nets then detour (the cause of T6's merge-stage
+misses); the later repairs took T13's fullest windows to 86 to 95%. The global route had no overflow; the strip's channel load at its
 three cuts read 65%, 55% and 49% of usable tracks.
 
 Change 2: the lanes' resets held to their own hold margin at FF
@@ -177,8 +189,10 @@ What T13 does show:
 
 By reasoning only, not by measurement: the lane-reset pass (12 cells) and
 the upsizing (no new net) change the least, and the partial blockage, which
-moved about 300 cells out of the box into the strip round about, is the
-likelier cause of the slower route.
+moved about 300 cells out of the box and 83 more merge-stage cells out of
+the strip, is the likelier cause of the slower route. A blockage that keeps
+the merge stages in the strip (their own fence rows, or a blockage that
+spares them) is the form to try next.
 
 State after T13
 ---------------
