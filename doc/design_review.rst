@@ -482,7 +482,9 @@ is part of the specification.
        The box lies at the east end of the ``m_axis`` pin row with 240
        flops beside it. A partial placement blockage at 60% over the box
        for the first global placement (T13) took it to 54% full at the
-       global route, against 82%, with 876 more cells in the top; its
+       global route, against 82%, with 876 more cells in the top and 83
+       more merge-stage cells out of the strip at placement (191 against
+       108); its
        detailed route stayed above T12's at every round, converging at
        about half its pace, and was stopped after eight rounds (4,498
        violations, T12 1,970), before the router reported its markers.
