@@ -35,6 +35,13 @@ if {$on_global_route} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+# The port budgets count from the clock arrival at a register near the mean, which the SDC
+# chooses as it is read (at_mean_arrival). Read here before the wires are estimated, it chooses a
+# register that sits 16 ps after the mean at FF on the global route (361.2 against 345.2 ps, run
+# T13), so the input ports' hold looks 16 ps better to the repair than to the stage's report and
+# to sign-off. Read after the estimate instead, the choice is the report's, but repair_timing
+# -hold then inserted no buffer for 142 endpoints that it had found short and read them met
+# afterwards (T13, tried on 5_1_repair_ss.odb at FF); the order stays as it was.
 puts [format "before repair at %s: setup %.1f ps, hold %.1f ps" $corner \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 
@@ -137,6 +144,111 @@ proc held_input_stems {tight} {
   return $nets
 }
 
+# Lanes' resets: extra hold margin at FF
+# Each lane's reset comes from its own flop in u_clocks_resets, RVT already, so the timing ECO's
+# Vt swaps cannot mend it after routing. In T12 the path from lane_rst_n_q[5] to u_lane_5/rst_n
+# met hold at FF on the global route and read -12.2 ps extracted before the ECO (-4.9 ps after
+# its swaps on the path's neighbours). On T13's global route the eight paths read +33 to +119 ps
+# at FF, lane 5's +49.6 ps, so the extraction took some 55 to 60 ps off that path, where the
+# other endpoints lost about 20. After the FF session's own hold repair, one more pass therefore
+# holds these eight endpoints alone to LANE_RESET_HOLD_MARGIN_PS, every other endpoint being set
+# aside for it. An endpoint with less than TIGHT_SETUP_PS of setup slack at SS keeps the common
+# margin, since the FF session cannot see setup at SS.
+set lane_reset_hold_margin_ps 70
+proc lane_reset_slacks {} {
+  set text {}
+  foreach pin [get_pins u_lane_*/rst_n] {
+    set path [find_timing_paths -path_delay min -to $pin]
+    lappend text [format "%s %.1f" [get_full_name $pin] [get_property $path slack]]
+  }
+  return [join $text ", "]
+}
+proc lane_reset_margin_pass {tight} {
+  set tight_names [dict create]
+  foreach object $tight { dict set tight_names [get_full_name $object] 1 }
+  set resets {}
+  foreach pin [get_pins u_lane_*/rst_n] {
+    if {[dict exists $tight_names [get_full_name $pin]]} {
+      puts "[get_full_name $pin] has little setup slack at SS and keeps the common hold margin"
+    } else {
+      lappend resets $pin
+    }
+  }
+  puts "lane reset hold at FF before their own pass, ps: [lane_reset_slacks]"
+  if {$resets eq ""} return
+  set reset_names [dict create]
+  foreach pin $resets { dict set reset_names [get_full_name $pin] 1 }
+  # Every other timing endpoint: the registers' data pins, the clock gates' enables, the macros'
+  # inputs, the outputs. The lanes' timing models make them registers too, so their data pins,
+  # the resets among them, come with all_registers.
+  set others {}
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $reset_names [get_full_name $pin]]} { lappend others $pin }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$iterm getName]]
+      if {![dict exists $reset_names [get_full_name $pin]]} { lappend others $pin }
+    }
+  }
+  lappend others {*}[all_outputs]
+  set_false_path -hold -to $others
+  repair_timing -hold -hold_margin $::lane_reset_hold_margin_ps -max_buffer_percent 1
+  unset_path_exceptions -hold -to $others
+  puts "lane reset hold at FF after their own pass, ps: [lane_reset_slacks]"
+}
+
+# Drivers one size up where the global route's slew runs high
+# T12's sign-off read 46 pins over the 320 ps slew limit at SS, on long merge-stage nets that M6
+# carries, whose drivers (SDFHx1 flops, a BUFx2) were SLVT already. On such nets the global
+# route's estimate read the slews 1.35 to 1.5 times short (run T11), so repair_design, at 256 ps
+# with its margin, passed them. Buffering them by fitted wire values took about 800 buffers and
+# doubled the detailed route's violations (T11). A bigger driver adds no net: every scan flop,
+# buffer and inverter whose net reads more than UPSIZE_SLEW_PS at a load on the global route
+# (320 ps over 1.5) is put one size up, with its Vt kept. The scan flops are kept from repair
+# otherwise (dont_use), so this is the one place that sizes them.
+set upsize_slew_ps 213
+set upsize_steps {
+  SDFHx1 SDFHx2  SDFHx2 SDFHx3  SDFHx3 SDFHx4
+  BUFx2 BUFx3  BUFx3 BUFx4  BUFx4 BUFx5  BUFx4f BUFx5  BUFx5 BUFx6f  BUFx6f BUFx8  BUFx8 BUFx10
+  BUFx10 BUFx12  BUFx12 BUFx16f  BUFx12f BUFx16f  BUFx16f BUFx24
+  INVx1 INVx2  INVx2 INVx3  INVx3 INVx4  INVx4 INVx5  INVx5 INVx6  INVx6 INVx8  INVx8 INVx11
+  INVx11 INVx13
+}
+proc upsize_slow_drivers {} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size vt]} continue
+    if {![dict exists $::upsize_steps $size]} continue
+    if {[$inst isFixed] || [$inst isDoNotTouch]} continue
+    set worst 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+      }
+    }
+    if {$worst <= $::upsize_slew_ps} continue
+    set bigger [get_lib_cells -quiet [dict get $::upsize_steps $size]_$vt]
+    if {$bigger eq ""} continue
+    lappend swapped [list [$inst getName] [get_full_name [lindex $bigger 0]] $worst]
+  }
+  foreach entry $swapped {
+    lassign $entry name master worst
+    replace_cell [get_cells $name] [get_lib_cells $master]
+  }
+  estimate_parasitics -global_routing
+  set counts [dict create]
+  foreach entry $swapped { dict incr counts [regsub {_ASAP7.*} [regsub {^.*/} [lindex $entry 1] {}] {}] }
+  puts "[llength $swapped] drivers one size up for slews over $::upsize_slew_ps ps on the global route: $counts"
+}
+
 proc pins_or_ports {names} {
   set found {}
   foreach name $names {
@@ -153,6 +265,7 @@ if {$corner eq "ss"} {
   # whole design, with a fifth in hand for the routed wires.
   set_max_transition 320 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
+  if {$on_global_route} { upsize_slow_drivers }
   repair_timing -setup -repair_tns 100
   # With 540 ps of insertion at SS, the 5% derates part registers on different
   # leaves by about 50 ps, and hold at SS fell 27 ps short on the padded tree
@@ -180,6 +293,7 @@ if {$corner eq "ss"} {
   if {$held_nets ne ""} { set_dont_touch $held_nets }
   repair_hold_pass 1
   if {$held_nets ne ""} { unset_dont_touch $held_nets }
+  lane_reset_margin_pass $tight
 } else {
   unset_case_analysis [get_ports scan_en]
   set file [open $tight_file]
@@ -196,6 +310,7 @@ if {$corner eq "ss"} {
   if {$held_nets ne ""} { unset_dont_touch $held_nets }
   if {$tight ne ""} { unset_path_exceptions -hold -to $tight }
   repair_hold_pass 0
+  lane_reset_margin_pass $tight
 }
 
 if {$on_global_route} {
