@@ -487,8 +487,12 @@ is part of the specification.
        108); its
        detailed route stayed above T12's at every round, converging at
        about half its pace, and was stopped after eight rounds (4,498
-       violations, T12 1,970), before the router reported its markers.
-       Open; the flow went back to T12's.
+       violations, T12 1,970). Its per-round marker files show the box
+       clear from round 5 on and the markers moved to x = 160 to 200 um
+       (3,980 of 4,498 after round 7), where the displaced cells went.
+       T14 lowers the first placement's density for the whole strip
+       (0.78 to 0.70) and puts merge cells left above the strip back into
+       it.
      - The top's detailed route and ``signoff`` routing and LVS.
    * - P27
      - Found at the top's sign-off (T9): 197 pins over the slew limit at

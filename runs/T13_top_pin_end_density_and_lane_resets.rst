@@ -172,9 +172,27 @@ with 12, and from the fourth round on the router used four to five cores
 routed one after another. From round 3 on T13 converged at about half T12's
 pace (4,498 after round 7 against 1,970). At that pace the 16 rounds would
 have ended about two hours later, after the time left for the timing ECO and
-sign-off, so the run was stopped at the start of its ninth round. The router
-writes its markers only when it ends, so where the hard areas lie was not
-read.
+sign-off, so the run was stopped at the start of its ninth round.
+
+Where the markers lay
+---------------------
+
+The router writes each round's markers beside its final report
+(``5_2_detail_route_drc.rpt-N.rpt``, from ``-drc_report_iter_step 1``);
+read afterwards (T14's session), they place T13's hard area (marker
+centres, the strip being y = 0.27 to 10.26 um)::
+
+    after round                          3        5        7
+    all markers                          7,659    5,336    4,498
+    strip, x 105-125 (T12's box)         52       0        0
+    strip, x 140-160                     722      476      312
+    strip, x 160-200                     4,920    4,312    3,980
+    strip, whole                         7,013    5,070    4,400
+
+So the blockage cleared the box beside the last output pins, and the
+violations moved to x = 160 to 200 um, between merge stage 1's column and
+the pixel input pins, where the global route's fullest windows read 88.8%
+(x 141-161) and 94.5% (x 177-197).
 
 What T13 does show:
 
@@ -183,16 +201,14 @@ What T13 does show:
 - It came with 876 more cells than T12 at the global route (repair_design
   after the tree put in 1,007 buffers; T12's count there was not kept), and
   with windows of the strip at 86 to 95% elsewhere along the south edge.
-- Whether the box's markers went is not known: the next such run must reach
-  the router's report, with the three changes judged one at a time rather
-  than together.
+- The box's markers went (none there from round 5 on); the cells that left
+  it filled the strip east of it, x = 160 to 200 um, where nearly all of
+  the later markers lay.
 
-By reasoning only, not by measurement: the lane-reset pass (12 cells) and
-the upsizing (no new net) change the least, and the partial blockage, which
-moved about 300 cells out of the box and 83 more merge-stage cells out of
-the strip, is the likelier cause of the slower route. A blockage that keeps
-the merge stages in the strip (their own fence rows, or a blockage that
-spares them) is the form to try next.
+The partial blockage moved the crowding rather than removing it: the
+strip's west half was full (72 to 75% of its rows at placement, T12's
+netlist) while the strip east of the pixel pins stood near half full. Run
+T14 lowers the density of the whole first placement instead.
 
 State after T13
 ---------------
