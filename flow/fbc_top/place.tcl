@@ -167,20 +167,14 @@ dict for {name stages} $owners {
 # drifts up to the lanes' pins. It runs without timing-driven repair, whose buffers for the long
 # lane nets would crowd the strip; repair_design places them along the nets once the channels
 # are open. With about 4,800 fixed cells and the channels closed, the placer stalled at an
-# overflow of 0.47 at a density of 0.70 and diverged at 0.65; at 0.78 it converged (run T6).
+# overflow of 0.47 at a density of 0.70 and diverged at 0.65; at 0.78 it converges.
 # Routability-driven, the placer spreads the cells where its congestion estimate runs over; on the
 # tree and repair of run T6 the global route's overflow fell from 5,510 to 4,485 and the strip's
 # fullest gcell from 98% to 95%.
-# At 0.78 the strip's west half, where the output stage and merge stages 0 and 1 stand, filled to
-# 72 to 75% of its rows at placement and 76 to 81% at the global route, while the strip east of the
-# pixel pins stayed near half full; T9's and T12's routes ended with their violations in that
-# half, at the east end of the output pins, and T13's blockage there moved them to x = 160 to
-# 200 um (its router's marker files after round 7: 3,980 of 4,498). At 0.70 the placer converges
-# on the present floorplan and takes the west half to 64 to 66% (T12's netlist, run T14).
 foreach box [list $north $west_bottom $west_top] {
   odb::dbBlockage_create $block {*}$box
 }
-global_placement -density 0.70 -routability_driven
+global_placement -density 0.78 -routability_driven
 
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage
@@ -208,13 +202,11 @@ foreach inst [$block getInsts] {
     lappend held_by_fences $inst
   }
 }
-set stage_2_west 0
 foreach stage {2 3} {
   set lane_box [[$block findInst u_lane_$stage] getBBox]
   set region [odb::dbRegion_create $block merge_$stage]
-  set west [expr {max([$lane_box xMin], $pixel_east)}]
-  if {$stage == 2} { set stage_2_west $west }
-  odb::dbBox_create $region $west [lindex $strip 1] [$lane_box xMax] [lindex $strip 3]
+  odb::dbBox_create $region [expr {max([$lane_box xMin], $pixel_east)}] [lindex $strip 1] \
+    [$lane_box xMax] [lindex $strip 3]
   set group [odb::dbGroup_create $region merge_$stage]
   foreach inst [dict get $stage_members $stage] {
     $inst setPlacementStatus PLACED
@@ -222,22 +214,6 @@ foreach stage {2 3} {
   }
   puts "merge stage $stage: [llength [dict get $stage_members $stage]] cells fenced"
 }
-# Cells of merge stages 0 and 1 that the first pass left above the strip (in the spine and the
-# SRAM rows) join this pass in a fence over the strip west of stage 2's, so that their nets do not
-# climb the lane channels (T6's merge-stage misses came from such detours).
-set region [odb::dbRegion_create $block merge_01_strays]
-odb::dbBox_create $region [lindex $strip 0] [lindex $strip 1] [expr {$stage_2_west - 1}] [lindex $strip 3]
-set group [odb::dbGroup_create $region merge_01_strays]
-set strays 0
-foreach stage {0 1} {
-  foreach inst [dict get $stage_members $stage] {
-    if {[[$inst getBBox] yMax] <= [lindex $strip 3]} continue
-    $inst setPlacementStatus PLACED
-    $group addInst $inst
-    incr strays
-  }
-}
-puts "merge stages 0 and 1: $strays cells above the strip placed again inside it"
 global_placement -density 0.55
 foreach group [$block getGroups] {
   set region [$group getRegion]

@@ -200,55 +200,6 @@ proc lane_reset_margin_pass {tight} {
   puts "lane reset hold at FF after their own pass, ps: [lane_reset_slacks]"
 }
 
-# Drivers one size up where the global route's slew runs high
-# T12's sign-off read 46 pins over the 320 ps slew limit at SS, on long merge-stage nets that M6
-# carries, whose drivers (SDFHx1 flops, a BUFx2) were SLVT already. On such nets the global
-# route's estimate read the slews 1.35 to 1.5 times short (run T11), so repair_design, at 256 ps
-# with its margin, passed them. Buffering them by fitted wire values took about 800 buffers and
-# doubled the detailed route's violations (T11). A bigger driver adds no net: every scan flop,
-# buffer and inverter whose net reads more than UPSIZE_SLEW_PS at a load on the global route
-# (320 ps over 1.5) is put one size up, with its Vt kept. The scan flops are kept from repair
-# otherwise (dont_use), so this is the one place that sizes them.
-set upsize_slew_ps 213
-set upsize_steps {
-  SDFHx1 SDFHx2  SDFHx2 SDFHx3  SDFHx3 SDFHx4
-  BUFx2 BUFx3  BUFx3 BUFx4  BUFx4 BUFx5  BUFx4f BUFx5  BUFx5 BUFx6f  BUFx6f BUFx8  BUFx8 BUFx10
-  BUFx10 BUFx12  BUFx12 BUFx16f  BUFx12f BUFx16f  BUFx16f BUFx24
-  INVx1 INVx2  INVx2 INVx3  INVx3 INVx4  INVx4 INVx5  INVx5 INVx6  INVx6 INVx8  INVx8 INVx11
-  INVx11 INVx13
-}
-proc upsize_slow_drivers {} {
-  set block [ord::get_db_block]
-  set swapped {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size vt]} continue
-    if {![dict exists $::upsize_steps $size]} continue
-    if {[$inst isFixed] || [$inst isDoNotTouch]} continue
-    set worst 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getSigType] ne "SIGNAL"} continue
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
-      }
-    }
-    if {$worst <= $::upsize_slew_ps} continue
-    set bigger [get_lib_cells -quiet [dict get $::upsize_steps $size]_$vt]
-    if {$bigger eq ""} continue
-    lappend swapped [list [$inst getName] [get_full_name [lindex $bigger 0]] $worst]
-  }
-  foreach entry $swapped {
-    lassign $entry name master worst
-    replace_cell [get_cells $name] [get_lib_cells $master]
-  }
-  estimate_parasitics -global_routing
-  set counts [dict create]
-  foreach entry $swapped { dict incr counts [regsub {_ASAP7.*} [regsub {^.*/} [lindex $entry 1] {}] {}] }
-  puts "[llength $swapped] drivers one size up for slews over $::upsize_slew_ps ps on the global route: $counts"
-}
-
 proc pins_or_ports {names} {
   set found {}
   foreach name $names {
@@ -265,7 +216,6 @@ if {$corner eq "ss"} {
   # whole design, with a fifth in hand for the routed wires.
   set_max_transition 320 [current_design]
   repair_design -slew_margin 20 -cap_margin 20
-  if {$on_global_route} { upsize_slow_drivers }
   repair_timing -setup -repair_tns 100
   # With 540 ps of insertion at SS, the 5% derates part registers on different
   # leaves by about 50 ps, and hold at SS fell 27 ps short on the padded tree
