@@ -49,7 +49,7 @@ $(call run_stage,$(TOP_LOGS)/$(1)_report_ff.log,env $(TOP_ENV) REPORT_CORNER=ff 
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-congestion top-ir-estimate top-cts top-repair \
-  top-global-route top-groute-repair top-detail-route top-route-repair top-extract top-eco top-final top-gds top-lane-placeholder top-picture top-congestion-picture
+  top-global-route top-groute-repair top-detail-route top-route-repair top-extract top-eco top-resize top-final top-gds top-lane-placeholder top-picture top-congestion-picture
 
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_pins.odb
@@ -303,11 +303,29 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 	  $(TOP_REPORTS)/5_4_eco_hold_ff_shift_swaps.txt $(TOP_REPORTS)/5_4_eco_setup_ss_func_swaps.txt \
 	  $(TOP_REPORTS)/5_4_eco_slew_ss.txt > $(TOP_REPORTS)/5_4_eco_summary.txt
 
+# 5_5 slew by bigger drivers: the drivers of nets still over the limit after the Vt swaps step one
+# size up, are legalized with every other cell locked, and have their nets routed again, guarded by
+# hold at FF as the timing ECO's last sessions read it. TOP_RESIZE_ROUNDS=0 passes the database on.
+TOP_RESIZE_ROUNDS ?= 1
+top-resize: $(TOP_BUILD)/5_5_resize.odb
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
+  $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
+  rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) fill $(TOP_FILL_CELLS)))
+$(TOP_BUILD)/5_5_resize.odb: $(TOP_BUILD)/stamps/5_5_resize
+ifeq ($(TOP_RESIZE_ROUNDS),0)
+	cp $(TOP_BUILD)/5_4_eco.odb $@
+else
+	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) INPUT_DB=$(TOP_BUILD)/5_4_eco.odb OUTPUT_DB=$@ \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
+	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" \
+	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
+endif
+
 # 6 final database, parasitics and GDS with the lanes' layout, from the ECO's database
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_final,$(TOP_BUILD)/5_4_eco.odb $(TOP_FLOW)/final.tcl \
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_final,$(TOP_BUILD)/5_5_resize.odb $(TOP_FLOW)/final.tcl \
   $(TOP_CORNER_FILES) $(TOP_TCL) $(PLATFORM_DIR)/rcx_patterns.rules,))
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/stamps/6_final
-	$(call run_stage,$(TOP_LOGS)/6_final.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_4_eco.odb \
+	$(call run_stage,$(TOP_LOGS)/6_final.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_5_resize.odb \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/6_gds,$(TOP_BUILD)/6_final.def flow/common/gds.py $(TOP_LANE_GDS) \

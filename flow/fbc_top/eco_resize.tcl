@@ -1,0 +1,253 @@
+# Slew ECO of the routed top by bigger drivers, with their nets routed again (stage 5_5)
+#
+# The timing ECO's slew step (eco_slew.tcl) swaps drivers to a faster Vt, which keeps the route.
+# Run T12 still left 46 pins over the 320 ps slew limit at SS, on long merge-stage nets whose
+# drivers were SLVT already (SDFHx1 flops, a BUFx2) or held by their hold at FF. Here each such
+# driver steps one size up with its Vt kept: the cell grows by a site or two, so it is legalized
+# with every other cell locked, the wires of its nets are destroyed, and the router routes them
+# again among the wires that stay. A step stands only if the net's slew falls, the worst setup
+# slack at SS does not fall by more than 0.5 ps, and the cell's hold slack at FF, less the step's
+# estimated cost there, stays above ECO_SLEW_HOLD_GUARD. Nets left over the limit are listed.
+source flow/common/platform.tcl
+source flow/common/timing.tcl
+source flow/fbc_top/libs.tcl
+set ::env(BUILD_DIR) $::env(TOP_BUILD)
+foreach name {INPUT_DB SPEF} {
+  if {![file isfile $::env($name)]} { error "no $name file $::env($name)" }
+}
+set reports $::env(TOP_REPORTS)
+set prefix $reports/5_5_resize
+
+open_top $::env(INPUT_DB) ss
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc constraints/fbc_top.func.sdc
+# Sign-off checks the slew of every net, the scan enables included, whatever the mode holds.
+unset_case_analysis [get_ports scan_en]
+set limit_ps 320.0
+set_max_transition $limit_ps [current_design]
+set target_ps [expr {$limit_ps * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set threshold $::env(ECO_SLEW_HOLD_GUARD)
+# A faster driver gains delay at SS and loses a part of it as hold at FF; the timing ECO charges
+# a setup swap a third of its gain at SS (measured on run T6).
+set cost_at_ff [expr {1.0 / 3.0}]
+set block [ord::get_db_block]
+
+# Hold slack at FF by cell, from the timing ECO's last FF sessions
+set guard {}
+foreach path $::env(ECO_GUARD) {
+  set file [open $path]
+  set rows 0
+  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+    set fields [split $line "\t"]
+    set value [lindex $fields 2]
+    if {[llength $fields] != 3 || ($value ne "-" && ![string is double -strict $value])} {
+      error "unreadable line in $path: $line"
+    }
+    if {$value eq "-"} continue
+    set cell [lindex $fields 0]
+    if {![dict exists $guard $cell] || $value < [dict get $guard $cell]} { dict set guard $cell $value }
+    incr rows
+  }
+  close $file
+  if {$rows == 0} { error "no hold slack in $path" }
+}
+puts "[dict size $guard] cells guarded by their hold slack at FF"
+
+# One size up within a family, with the Vt kept
+set size_steps {
+  SDFHx1 SDFHx2  SDFHx2 SDFHx3  SDFHx3 SDFHx4
+  BUFx2 BUFx3  BUFx3 BUFx4  BUFx4 BUFx5  BUFx4f BUFx5  BUFx5 BUFx6f  BUFx6f BUFx8  BUFx8 BUFx10
+  BUFx10 BUFx12  BUFx12 BUFx16f  BUFx12f BUFx16f  BUFx16f BUFx24
+  INVx1 INVx2  INVx2 INVx3  INVx3 INVx4  INVx4 INVx5  INVx5 INVx6  INVx6 INVx8  INVx8 INVx11
+  INVx11 INVx13
+}
+proc bigger_master {inst} {
+  if {![regexp {^([A-Z]+x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size vt]} { return NULL }
+  if {![dict exists $::size_steps $size]} { return NULL }
+  return [[ord::get_db] findMaster [dict get $::size_steps $size]_$vt]
+}
+
+# Pins over a slew, from the checker's own report; get_property gives times in the libraries' ps
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set report [sta::redirect_string_end]
+  set_max_transition $::limit_ps [current_design]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin lim slew]} {
+      lappend pins [list $pin $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return [lsort -unique -index 0 $pins]
+}
+
+proc driver_of {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} { return NULL }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return NULL }
+  foreach term [get_pins -quiet -of_objects $net] {
+    if {[get_property $term direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $term]]
+      set name [[$inst getMaster] getName]
+      return [expr {[string match *_ASAP7_75t_* $name] ? $inst : "NULL"}]
+    }
+  }
+  return NULL
+}
+
+proc load_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {[get_property $load direction] eq "input"} { lappend pins $load }
+    }
+  }
+  return $pins
+}
+
+proc pin_slew {pin} {
+  set worst 0.0
+  foreach rf {rise fall} {
+    set value [get_property $pin slew_max_$rf]
+    if {[string is double -strict $value] && $value > $worst} { set worst $value }
+  }
+  return $worst
+}
+
+proc output_arrival {inst} {
+  set times {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach edge {rise fall} { lappend times [get_property $pin arrival_max_$edge] }
+  }
+  return [expr {$times eq "" ? 0.0 : max(0.0, [tcl::mathfunc::max {*}$times])}]
+}
+
+# Choice of the steps on the extracted wires, which stay as they are while the steps are judged
+set before [slew_violators $limit_ps]
+set steps {}
+set refused {}
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach entry [slew_violators $target_ps] {
+    set inst [driver_of [lindex $entry 0]]
+    if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+  }
+  set stepped 0
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    set next [bigger_master $inst]
+    if {$next eq "NULL"} { dict set refused $name "no bigger size ([$master getName])"; continue }
+    set loads [load_pins $inst]
+    set slew_before [tcl::mathfunc::max 0.0 {*}[lmap pin $loads { pin_slew $pin }]]
+    set worst [sta::worst_slack_cmd max]
+    set arrival [output_arrival $inst]
+    $inst swapMaster $next
+    set slew_after [tcl::mathfunc::max 0.0 {*}[lmap pin $loads { pin_slew $pin }]]
+    set cost [expr {abs([output_arrival $inst] - $arrival) * $cost_at_ff}]
+    if {$slew_after >= $slew_before || [sta::worst_slack_cmd max] < min(0.0, $worst) - 0.5e-12} {
+      $inst swapMaster $master
+      dict set refused $name "no gain"
+      continue
+    }
+    if {[dict exists $guard $name] && [dict get $guard $name] - $cost < $threshold} {
+      $inst swapMaster $master
+      dict set refused $name [format "hold at FF %.1f ps, cost %.1f ps" [dict get $guard $name] $cost]
+      continue
+    }
+    if {[dict exists $guard $name]} { dict set guard $name [expr {[dict get $guard $name] - $cost}] }
+    if {![dict exists $steps $name]} { dict set steps $name [list [$master getName] $slew_before] }
+    dict set steps $name [list [lindex [dict get $steps $name] 0] [lindex [dict get $steps $name] 1] \
+      [$next getName] $slew_after]
+    dict unset refused $name
+    incr stepped
+  }
+  puts "round $round: [dict size $drivers] drivers over [format %.0f $target_ps] ps, $stepped steps"
+  if {$stepped == 0} break
+}
+set after_estimate [slew_violators $limit_ps]
+
+# Legal places for the grown cells, every other cell locked
+set changed [dict keys $steps]
+if {$changed ne ""} {
+  remove_fillers
+  global_route -start_incremental
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [dict exists $steps [$inst getName]]} continue
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  set origins {}
+  foreach name $changed {
+    set inst [$block findInst $name]
+    dict set origins $name [$inst getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  # Wires of every net on a grown cell go, moved or not, since the pins' shapes changed
+  set destroyed 0
+  set moved 0
+  foreach name $changed {
+    set inst [$block findInst $name]
+    if {[$inst getLocation] ne [dict get $origins $name]} { incr moved }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+  }
+  # Pins that an earlier try left without an access point (DRT-1231): their nets go too
+  set extra_pins [expr {[info exists ::env(ROUTE_REPAIR_PINS)] ? [string trim $::env(ROUTE_REPAIR_PINS)] : ""}]
+  foreach pin_name [expr {$extra_pins eq "" ? {} : [split [regsub -all {\s+} $extra_pins " "] " "]}] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on $pin_name" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    puts "$pin_name had no access point: its net [[$iterm getNet] getName] is routed again"
+  }
+  puts "[llength $changed] cells one size up, $moved of them moved by legalization, $destroyed nets routed again"
+  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -output_drc $prefix.drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  require_supplies
+}
+write_stage_db $::env(OUTPUT_DB)
+
+set file [open $prefix.txt w]
+puts $file "slew steps at ss, func mode with scan_en free, target [format %.0f $target_ps] ps, limit $limit_ps ps"
+puts $file [format "pins over the limit on the extracted wires: %d before, %d after the steps (estimate before rerouting)" \
+  [llength $before] [llength $after_estimate]]
+puts $file "[llength $changed] cells one size up"
+dict for {name step} $steps {
+  lassign $step from slew_before to slew_after
+  puts $file [format "%s  %s -> %s  %.1f -> %.1f ps" $name $from $to $slew_before $slew_after]
+}
+puts $file "pins left over the limit (estimate):"
+foreach entry $after_estimate {
+  set inst [driver_of [lindex $entry 0]]
+  set why [expr {$inst ne "NULL" && [dict exists $refused [$inst getName]] ? [dict get $refused [$inst getName]] : "-"}]
+  puts $file [format "%s  %.1f ps  driver %s: %s" [lindex $entry 0] [lindex $entry 1] \
+    [expr {$inst eq "NULL" ? "port or lane" : [$inst getName]}] $why]
+}
+close $file
+puts [join [lrange [split [read [set file [open $prefix.txt]]] "\n"] 0 2] "\n"]
+close $file
