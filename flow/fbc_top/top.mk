@@ -305,8 +305,9 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 
 # 5_5 slew by bigger drivers: the drivers of nets still over the limit after the Vt swaps step one
 # size up, are legalized with every other cell locked, and have their nets routed again, guarded by
-# hold at FF as the timing ECO's last sessions read it. TOP_RESIZE_ROUNDS=0 passes the database on.
-TOP_RESIZE_ROUNDS ?= 1
+# hold at FF as the timing ECO's last sessions read it. With TOP_RESIZE_ROUNDS=0, the default until
+# a signed-off run has used the stage, it passes the ECO's database on unchanged.
+TOP_RESIZE_ROUNDS ?= 0
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
   $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
