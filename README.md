@@ -135,7 +135,11 @@ Open, with their rows in `signoff/pending`:
   fewer markers. A partial placement blockage over the box (T13) took it
   to 54% full at the global route, but that run's detailed route ran above
   T12's at every round (4,498 after round 7, against 1,970) and was
-  stopped after eight rounds, before the router reported where its markers lay. The routing
+  stopped after eight rounds; its per-round marker files show the box clear
+  and the markers moved to x = 160 to 200 um, where the displaced cells went.
+  The first placement at a density of 0.70 for the whole strip (T14) spread
+  the violations along the strip, a third above T12's after each round, and
+  was stopped in its third round. The routing
   ECO stage (`make top-route-repair`) did not converge there on T9.
 - Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
   `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
