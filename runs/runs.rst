@@ -198,3 +198,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 35,159 / 16,464 / 14,432 / 7,659 / 5,790 / 5,336 / 4,802 / 4,498 router after rounds 0 to 7 (T12: 33,042 / 15,485 / 12,465 / 6,222 / 4,490 / 3,457 / 2,463 / 1,970)
      - 23,098 cells after repair (taps aside)
+   * - T14
+     - fbc_top, first placement at a density of 0.70 with merge cells put back into the strip, lane resets held to 70 ps at FF, drivers one size up on the global route's slew
+     - cf51238
+     - detailed route, stopped in its third round
+     - +4.0 (global route's parasitics, after repair on them)
+     - 0 (global route's parasitics)
+     - +16.0 (SS), +10.1 (FF), global route's parasitics
+     - 0
+     - 39,028 / 19,928 router after rounds 0 and 1 (T12: 33,042 / 15,485), spread along the strip
+     - 22,087 cells after repair (taps aside)
