@@ -468,7 +468,9 @@ is part of the specification.
        RVT already (flat timing reads it at -13.0 ps). T13 held the eight
        lane resets alone to 70 ps at FF on the global route (12 hold
        buffers); its route was stopped before extraction, so the margin is
-       unmeasured, and the flow went back to T12's.
+       unmeasured. T15 keeps that pass on T12's placement: the eight resets
+       read 70.0 to 85.7 ps at FF on the global route (lane 5 84.8 ps;
+       13.0 ps after the tree before the pass).
      - ``signoff`` slack of the top (hold at FF).
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in
@@ -509,7 +511,12 @@ is part of the specification.
        routing, guarded by hold at FF (T12: 167 pins to 47). The rest need
        bigger drivers: T13 put 204 drivers one size up on the global route
        where the slew read over 213 ps, unmeasured after extraction since
-       its route was stopped. Open.
+       its route was stopped; T14 did the same (239), and both routed
+       slower than T12, so T15 leaves it out. Stage 5_5_resize now steps
+       the drivers still over the limit after the Vt swaps one size up on
+       the routed database and routes their nets again, guarded by setup
+       at SS and hold at FF (tried up to the router on T14's global route,
+       off by default until a signed-off run has used it). Open.
      - ``signoff`` electrical of the top; the ECO's slew report.
    * - P28
      - Found in the repair on the global route (T13): the port budgets
