@@ -41,16 +41,25 @@ Run T12 walks the top's chains again along the built tree, repairs hold in
 shift mode on the global route, and mends slew after routing by Vt swaps;
 see `runs/T11_T12_top_scan_order_and_slew.rst`. Run T11 met slew on the
 global route instead, with about 800 buffers, and was stopped: its detailed
-route ran at twice T9's violations. T12's databases are rebuilt by `make
-TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds`, since its route was
-bounded at 16 rounds for time. Run T13 (commit d54b823) lowered the
+route ran at twice T9's violations. T12's databases came from the flow of
+commit b34a385 with `make TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0
+top-gds`, since its route was bounded at 16 rounds for time; the same
+command at the present commit runs T15's flow (T12's with the lanes'
+resets held to 70 ps at FF). Run T13 (commit d54b823) lowered the
 placement density at the east end of the output pins (that box 54% full at
 the global route, against 82% in T12), held the lanes' resets to their own
 70 ps of hold at FF and put 204 drivers one size up where the global
 route's slew ran high; its detailed route stayed above T12's violations at
 every round, converging at about half T12's pace, and was stopped after
 eight rounds, so the flow went back to T12's; see
-`runs/T13_top_pin_end_density_and_lane_resets.rst`. The RTL is frozen at
+`runs/T13_top_pin_end_density_and_lane_resets.rst`. Run T14 (commit
+cf51238) ran the strip's first placement at a density of 0.70 instead of
+0.78 and put the merge cells left above the strip back into it: setup met
+on the global route (+4.0 ps), but its detailed route ran a third above
+T12's violations, spread along the whole strip, and was stopped in its
+third round; see `runs/T14_top_strip_density.rst`. Run T15 is T12's flow
+with the lanes' resets held to 70 ps at FF; see
+`runs/T15_top_lane_resets_and_resize.rst`. The RTL is frozen at
 commit 93fb886, with the outline and pin order in `doc/outline.rst`.
 Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 
@@ -189,7 +198,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to
 |---|---|
 | `make ci` | the test command: benches and mutants at both levels, the lane through placement, `--early` at both levels, the floorplan and scan target checker, the model's tests |
 | `make lane-place`, `make lane-final`, `make lane-views` | the lane through placement, to its final database and GDS, and its views for the top |
-| `make top-place`, `make top-congestion`, `make top-cts`, `make top-global-route`, `make top-groute-repair`, `make top-detail-route`, `make top-route-repair`, `make top-eco`, `make top-final`, `make top-gds` | the top through placement and a congestion probe, its clock trees and repair, global route and repair on its parasitics, detailed route, the routing ECO on the router's last markers, extraction and the timing ECO (port-register clock drivers, then Vt swaps for hold and setup), the final database and its GDS |
+| `make top-place`, `make top-congestion`, `make top-cts`, `make top-global-route`, `make top-groute-repair`, `make top-detail-route`, `make top-route-repair`, `make top-eco`, `make top-resize`, `make top-final`, `make top-gds` | the top through placement and a congestion probe, its clock trees and repair, global route and repair on its parasitics, detailed route, the routing ECO on the router's last markers, extraction and the timing ECO (port-register clock drivers, then Vt swaps for hold and setup), the slew ECO by bigger drivers with their nets routed again (`TOP_RESIZE_ROUNDS=1`; off by default), the final database and its GDS |
 | `make handoff` | the top's hand-off views in `build/handoff/` (see `doc/integration.rst`) |
 | `make lane-picture`, `make top-picture`, `make top-congestion-picture` | placement by unit and region, and the global route's congestion, into `doc/images/` |
 | `make vectors`, `make activity-virus`, `make activity-sustained` | the virus and sustained vectors in `tests/cases/`, and activity files from the top bench replaying them |
