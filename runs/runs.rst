@@ -208,3 +208,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 39,028 / 19,928 router after rounds 0 and 1 (T12: 33,042 / 15,485), spread along the strip
      - 22,087 cells after repair (taps aside)
+   * - T15
+     - fbc_top, T12's flow with the lane resets held to 70 ps at FF
+     - 574fe28
+     - detailed route, running at the time of this record (see its record)
+     - -16.1 (global route's parasitics, after repair on them)
+     - -140.7 (global route's parasitics)
+     - +22.1 (SS), +10.1 (FF), global route's parasitics; lane resets +70.0 to +85.7 at FF
+     - 0
+     - 34,581 / 16,523 / 13,274 / 6,258 / 4,802 / 3,907 / 3,277 router after rounds 0 to 6 (T12: 33,042 / 15,485 / 12,465 / 6,222 / 4,490 / 3,457 / 2,463)
+     - 22,275 cells after repair (taps aside)
