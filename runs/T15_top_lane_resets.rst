@@ -1,12 +1,13 @@
-T15: T12's placement with the lanes' resets held apart, and a slew ECO by bigger drivers
-=====================================================================================
+T15: T12's placement with the lanes' resets held apart
+======================================================
 
 Run T15 takes the top (RTL 93fb886, lane of L5 as rebuilt for T13) through
-T12's flow (commit b34a385) with one change before routing, T13's hold pass
-of the eight lane resets at FF, and one stage after the timing ECO, the
-slew ECO by bigger drivers (``5_5_resize``). T13 and T14 had changed the
-placement and routed slower than T12; T15 keeps T12's placement so that its
-route can be read against T12's round by round. Times are at SS unless a
+T12's flow (commit b34a385) with one change, T13's hold pass of the eight
+lane resets at FF (commit 574fe28). T13 and T14 had changed the placement
+and routed slower than T12; T15 keeps T12's placement so that its route can
+be read against T12's round by round. The slew ECO by bigger drivers (stage
+``5_5_resize``, commit b60d249, off by default) was written while T15
+routed, and is meant for T15's routed database. Times are at SS unless a
 corner is named. The top ran with 8 threads, as T12 did.
 
 The lanes' resets at FF

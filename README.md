@@ -59,7 +59,7 @@ on the global route (+4.0 ps), but its detailed route ran a third above
 T12's violations, spread along the whole strip, and was stopped in its
 third round; see `runs/T14_top_strip_density.rst`. Run T15 is T12's flow
 with the lanes' resets held to 70 ps at FF; see
-`runs/T15_top_lane_resets_and_resize.rst`. The RTL is frozen at
+`runs/T15_top_lane_resets.rst`. The RTL is frozen at
 commit 93fb886, with the outline and pin order in `doc/outline.rst`.
 Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 
