@@ -148,14 +148,22 @@ Open, with their rows in `signoff/pending`:
   and the markers moved to x = 160 to 200 um, where the displaced cells went.
   The first placement at a density of 0.70 for the whole strip (T14) spread
   the violations along the strip, a third above T12's after each round, and
-  was stopped in its third round. The routing
-  ECO stage (`make top-route-repair`) did not converge there on T9.
+  was stopped in its third round. These are three attempts at the box
+  (chain order, blockage, density), and T12's 130 stays the best figure:
+  the strip's west half is full with the output stage and merge stages 0
+  and 1, so cells taken out of one box crowd the next. The next attempt
+  changes the gather or the output pins' spread, as the design review's
+  P26 says. The routing ECO stage (`make top-route-repair`) did not
+  converge there on T9. Run T15 (T12's placement again) was in its
+  detailed route at the time of this commit.
 - Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
   `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
   already; flat timing reads it at -13.0 ps. A post-route hold ECO with new
   cells disturbed the whole route on T8's database, and is not in the flow.
   T13 held the eight lane resets to 70 ps at FF on the global route (12
-  hold buffers), which its stopped route left unmeasured after extraction.
+  hold buffers), which its stopped route left unmeasured after extraction;
+  T15 does the same on T12's placement (70.0 to 85.7 ps at FF on the
+  global route, lane 5 84.8 ps), not yet extracted.
 - Slew: 46 pins over 320 ps at SS (worst 409 ps) and 7 at TT and at FF
   (worst 350.5 ps on a clock gate's test enable at FF), after the ECO's
   slew swaps (167 pins before them). Their drivers are SDFHx1 flops already
@@ -164,7 +172,11 @@ Open, with their rows in `signoff/pending`:
   800 buffers and doubled the detailed route's violations (T11, stopped).
   T13 put 204 drivers one size up instead where the global route's slew
   read over 213 ps (141 of them scan flops to SDFHx2), unmeasured after
-  extraction since its route was stopped.
+  extraction since its route was stopped; T13 and T14, both with it,
+  routed slower than T12. Stage 5_5_resize (`make TOP_RESIZE_ROUNDS=1
+  top-resize`) now steps the drivers left over the limit after the Vt
+  swaps one size up on the routed database and routes their nets again;
+  it has not yet run on a routed database.
 - The repair on the global route reads the SDC before the wires are
   estimated, so the register that `at_mean_arrival` chooses as the port
   budgets' reference sits 16 ps after the mean at FF, and the input ports'
