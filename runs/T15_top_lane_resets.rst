@@ -49,11 +49,11 @@ The detailed route
 on this machine (T12's route ran on the machine that was replaced before
 T13)::
 
-    round          0        1        2        3       4       5       6       7
-    T12            33,042   15,485   12,465   6,222   4,490   3,457   2,463   1,970
-    T14            39,028   19,928   -        -       -       -       -       -
-    T15            34,581   16,523   13,274   6,258   4,802   3,907   3,277   2,790
-    T15 minutes    44       42       19       23      17      13      9       13
+    round          0        1        2        3       4       5       6       7       8       9       10
+    T12            33,042   15,485   12,465   6,222   4,490   3,457   2,463   1,970   1,382   947     375
+    T14            39,028   19,928   -        -       -       -       -       -       -       -       -
+    T15            34,581   16,523   13,274   6,258   4,802   3,907   3,277   2,790   1,780   1,330   448
+    T15 minutes    44       42       19       23      17      13      9       13      13      16      14
 
 From round 4 on T15 converges more slowly than T12 on the same placement;
 the 21 hold buffers of the lane-reset pass are the only cells that differ
