@@ -55,6 +55,11 @@ T13)::
     T15            34,581   16,523   13,274   6,258   4,802   3,907   3,277   2,790   1,780   1,330   448
     T15 minutes    44       42       19       23      17      13      9       13      13      16      14
 
+    round          11       12       13       14
+    T12            235      197      174      131
+    T15            341      297      234      151
+    T15 minutes    12       15       21       18
+
 From round 4 on T15 converges more slowly than T12 on the same placement;
 the 21 hold buffers of the lane-reset pass are the only cells that differ
 before routing, besides the repair's own choices that follow from them
