@@ -55,10 +55,19 @@ T13)::
     T15            34,581   16,523   13,274   6,258   4,802   3,907   3,277   2,790   1,780   1,330   448
     T15 minutes    44       42       19       23      17      13      9       13      13      16      14
 
-    round          11       12       13       14
-    T12            235      197      174      131
-    T15            341      297      234      151
-    T15 minutes    12       15       21       18
+    round          11       12       13       14       15
+    T12            235      197      174      131      130
+    T15            341      297      234      151      150
+    T15 minutes    12       15       21       18       17
+
+After its 16 rounds the route holds 150 violations (T12 130), 127 of them
+in x = 105 to 125 um of the strip, the box at the east end of the output
+pins (round 15's marker file), so T12's placement gives the same sticking
+place again, with the 21 reset-pass buffers and the repair's choices after
+them as the only differences before routing. The extraction, the timing
+ECO, the final database and the GDS followed in the same make; sign-off of
+T15 was not run in this session, so its hold, slew, DRC and LVS figures are
+not yet measured.
 
 From round 4 on T15 converges more slowly than T12 on the same placement;
 the 21 hold buffers of the lane-reset pass are the only cells that differ

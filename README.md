@@ -154,8 +154,9 @@ Open, with their rows in `signoff/pending`:
   and 1, so cells taken out of one box crowd the next. The next attempt
   changes the gather or the output pins' spread, as the design review's
   P26 says. The routing ECO stage (`make top-route-repair`) did not
-  converge there on T9. Run T15 (T12's placement again) was in its
-  detailed route at the time of this commit.
+  converge there on T9. Run T15 (T12's placement again, with the lane
+  reset pass) ended its 16 rounds with 150 violations, 127 of them in the
+  same box; it was not signed off in this session.
 - Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
   `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
   already; flat timing reads it at -13.0 ps. A post-route hold ECO with new
