@@ -60,14 +60,15 @@ T13)::
     T15            341      297      234      151      150
     T15 minutes    12       15       21       18       17
 
-After its 16 rounds the route holds 150 violations (T12 130), 127 of them
-in x = 105 to 125 um of the strip, the box at the east end of the output
-pins (round 15's marker file), so T12's placement gives the same sticking
-place again, with the 21 reset-pass buffers and the repair's choices after
-them as the only differences before routing. The extraction, the timing
-ECO, the final database and the GDS followed in the same make; sign-off of
-T15 was not run in this session, so its hold, slew, DRC and LVS figures are
-not yet measured.
+After round 15 the route holds 150 violations (T12 130), 127 of them in
+x = 105 to 125 um of the strip, the box at the east end of the output pins
+(round 15's marker file), so T12's placement gives the same sticking place
+again, with the 21 reset-pass buffers and the repair's choices after them
+as the only differences before routing. The router then began one more
+round (its iteration 16, within ``-droute_end_iter 16``) and was still in
+it, 15 minutes on, when the session ended; no routed database, extraction,
+timing ECO or sign-off of T15 exists, so its hold, slew, DRC and LVS
+figures are not measured.
 
 From round 4 on T15 converges more slowly than T12 on the same placement;
 the 21 hold buffers of the lane-reset pass are the only cells that differ

@@ -211,10 +211,10 @@ with ideal clocks. A dash means the stage was not reached.
    * - T15
      - fbc_top, T12's flow with the lane resets held to 70 ps at FF
      - 574fe28
-     - detailed route (16 rounds), then extraction, timing ECO and GDS; not signed off in this session
+     - detailed route, in its 17th round when the session ended; not extracted or signed off
      - -16.1 (global route's parasitics, after repair on them)
      - -140.7 (global route's parasitics)
      - +22.1 (SS), +10.1 (FF), global route's parasitics; lane resets +70.0 to +85.7 at FF
      - 0
-     - 150 router after 16 rounds, 127 of them at the east end of the output pins (T12: 130, 125 there); rounds 0 to 14: 34,581 / 16,523 / 13,274 / 6,258 / 4,802 / 3,907 / 3,277 / 2,790 / 1,780 / 1,330 / 448 / 341 / 297 / 234 / 151
+     - 150 router after round 15, 127 of them at the east end of the output pins (T12: 130, 125 there); rounds 0 to 14: 34,581 / 16,523 / 13,274 / 6,258 / 4,802 / 3,907 / 3,277 / 2,790 / 1,780 / 1,330 / 448 / 341 / 297 / 234 / 151
      - 22,275 cells after repair (taps aside)

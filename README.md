@@ -155,8 +155,9 @@ Open, with their rows in `signoff/pending`:
   changes the gather or the output pins' spread, as the design review's
   P26 says. The routing ECO stage (`make top-route-repair`) did not
   converge there on T9. Run T15 (T12's placement again, with the lane
-  reset pass) ended its 16 rounds with 150 violations, 127 of them in the
-  same box; it was not signed off in this session.
+  reset pass) stood at 150 violations after round 15, 127 of them in the
+  same box; its route had not ended when the session did, so it is not
+  extracted or signed off.
 - Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
   `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
   already; flat timing reads it at -13.0 ps. A post-route hold ECO with new
