@@ -12,7 +12,8 @@ OWN_OPENROAD := env THREADS=$(OWN_THREADS) openroad -no_init -no_splash -threads
 
 OWN_STEPS := four-state scan-shift vt-share-lane vt-share-top power-ratio-lane power-ratio-top \
   ir-drop-lane ir-drop-top flat-timing
-OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop flat-timing flat-timing-spef
+OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop flat-timing flat-timing-spef \
+  flat-timing-reference
 
 # $(call own_step,NAME,COMMANDS) runs the commands in a shell of their own and records the outcome.
 define own_step
@@ -145,3 +146,9 @@ own-bad-flat-timing-spef:
 	$(call own_step,bad-flat-timing-spef,$(call own_expect_fail,env FLAT_CORNERS=SS FLAT_MODES=func \
 	  FLAT_SPEF_LANES="u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6" \
 	  sta -no_splash -exit scripts/flat_timing.tcl,flat-timing-spef))
+
+# Constraints that give one clock two reference registers: the session must refuse them
+own-bad-flat-timing-reference:
+	$(call own_step,bad-flat-timing-reference,$(call own_expect_fail,env FLAT_CORNERS=SS FLAT_MODES=func \
+	  FLAT_REFERENCE_SDC=tests/cases/flat_reference_bad.sdc \
+	  sta -no_splash -exit scripts/flat_timing.tcl,flat-timing-reference))

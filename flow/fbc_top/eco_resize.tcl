@@ -224,7 +224,9 @@ if {$changed ne ""} {
   puts "[llength $changed] cells one size up, $moved of them moved by legalization, $destroyed nets routed again"
   global_route -end_incremental
   set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -output_drc $prefix.drc.rpt -verbose 1
+  # The router stops after its iterations 0 to 7, since it searches the main route's markers again too
+  set bound {-droute_end_iter 7}
+  detailed_route -output_drc $prefix.drc.rpt -verbose 1 {*}$bound
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect

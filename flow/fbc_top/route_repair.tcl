@@ -62,10 +62,13 @@ proc route_again {names} {
 }
 
 set rounds $::env(ROUTE_REPAIR_ROUNDS)
+# Each round's router stops after its iterations 0 to 7: the box that the main route left full is
+# searched again in every iteration, 10 to 20 minutes each in run T15, however few the markers.
+set bound {-droute_end_iter 7}
 for {set round 1} {$round <= $rounds && [llength $names] > 0} {incr round} {
   set destroyed [route_again $names]
   set drc $reports/5_2_route_repair_$round.rpt
-  detailed_route -output_drc $drc -verbose 1
+  detailed_route -output_drc $drc -verbose 1 {*}$bound
   lassign [marker_nets $drc] markers names
   puts "route repair round $round: $destroyed nets routed again, $markers markers left on [llength $names] nets"
 }

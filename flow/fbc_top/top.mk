@@ -9,6 +9,11 @@ TOP_HOLD_MARGIN_PS := 10
 
 TOP_OPENROAD := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_OPENROAD_PYTHON := openroad -python -no_splash -threads $(TOP_THREADS) -exit
+# The detailed route and its ECO take 12 threads: their first rounds scale with the threads (run
+# T15's first two at 8 threads took 44 and 42 minutes, 7.6 cores busy), and nothing else of the
+# flow runs beside them. A route repeats exactly only at the same thread count.
+TOP_DR_THREADS := 12
+TOP_DR_OPENROAD := openroad -no_init -no_splash -threads $(TOP_DR_THREADS) -exit
 
 # Lane views
 # The lane flow writes them. Until it has, the floorplan stages read an abstract of the planned
@@ -202,10 +207,11 @@ $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
 # (make TOP_DR_END_ITER=16) in 90 minutes and left 11 violations.
 TOP_DR_END_ITER ?= 40
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_detail_route,$(TOP_BUILD)/5_1_repair.odb \
-  $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_FILES) $(TOP_TCL),fill $(TOP_FILL_CELLS) rounds $(TOP_DR_END_ITER)))
+  $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_FILES) $(TOP_TCL),fill $(TOP_FILL_CELLS) rounds $(TOP_DR_END_ITER) \
+  threads $(TOP_DR_THREADS)))
 $(TOP_BUILD)/5_2_detail_route.odb $(TOP_REPORTS)/5_2_detail_route_drc.rpt &: $(TOP_BUILD)/stamps/5_2_detail_route
 	$(call run_stage,$(TOP_LOGS)/5_2_detail_route.log,env $(TOP_ENV) FILL_CELLS="$(TOP_FILL_CELLS)" \
-	  $(if $(TOP_DR_END_ITER),TOP_DR_END_ITER=$(TOP_DR_END_ITER)) $(TOP_OPENROAD) $(TOP_FLOW)/detail_route.tcl)
+	  $(if $(TOP_DR_END_ITER),TOP_DR_END_ITER=$(TOP_DR_END_ITER)) $(TOP_DR_OPENROAD) $(TOP_FLOW)/detail_route.tcl)
 
 # 5_2 routing ECO on the markers that the router left: their nets are routed again among the
 # wires that stay, up to TOP_ROUTE_REPAIR_ROUNDS times
@@ -214,11 +220,11 @@ TOP_ROUTE_REPAIR_RETRIES ?= 6
 top-route-repair: $(TOP_BUILD)/5_2_route_repair.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_route_repair,$(TOP_BUILD)/5_2_detail_route.odb \
   $(TOP_REPORTS)/5_2_detail_route_drc.rpt $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_repair.sh $(TOP_TIMING_FILES) \
-  $(TOP_TCL), rounds $(TOP_ROUTE_REPAIR_ROUNDS) retries $(TOP_ROUTE_REPAIR_RETRIES)))
+  $(TOP_TCL), rounds $(TOP_ROUTE_REPAIR_ROUNDS) retries $(TOP_ROUTE_REPAIR_RETRIES) threads $(TOP_DR_THREADS)))
 $(TOP_BUILD)/5_2_route_repair.odb: $(TOP_BUILD)/stamps/5_2_route_repair
 	$(call run_stage,$(TOP_LOGS)/5_2_route_repair.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_2_detail_route.odb \
 	  INPUT_DRC=$(TOP_REPORTS)/5_2_detail_route_drc.rpt ROUTE_REPAIR_ROUNDS=$(TOP_ROUTE_REPAIR_ROUNDS) OUTPUT_DB=$@ \
-	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_OPENROAD) $(TOP_FLOW)/route_repair.tcl)
+	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/route_repair.tcl)
 
 # 5_3 parasitics of the routed top and 5_4 its timing ECO by Vt swaps
 top-extract: $(TOP_BUILD)/5_3_extract.spef
@@ -311,7 +317,8 @@ TOP_RESIZE_ROUNDS ?= 0
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
   $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
-  rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) fill $(TOP_FILL_CELLS)))
+  rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) fill $(TOP_FILL_CELLS)$(strip \
+  )$(if $(filter-out 0,$(TOP_RESIZE_ROUNDS)), threads $(TOP_DR_THREADS))))
 $(TOP_BUILD)/5_5_resize.odb: $(TOP_BUILD)/stamps/5_5_resize
 ifeq ($(TOP_RESIZE_ROUNDS),0)
 	cp $(TOP_BUILD)/5_4_eco.odb $@
@@ -319,7 +326,7 @@ else
 	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) INPUT_DB=$(TOP_BUILD)/5_4_eco.odb OUTPUT_DB=$@ \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
 	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" \
-	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
+	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
 endif
 
 # 6 final database, parasitics and GDS with the lanes' layout, from the ECO's database
