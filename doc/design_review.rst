@@ -470,7 +470,9 @@ is part of the specification.
        buffers); its route was stopped before extraction, so the margin is
        unmeasured. T15 keeps that pass on T12's placement: the eight resets
        read 70.0 to 85.7 ps at FF on the global route (lane 5 84.8 ps;
-       13.0 ps after the tree before the pass).
+       13.0 ps after the tree before the pass), and none misses at
+       sign-off after extraction. T15's one hold miss at FF is a scan hop
+       (-2.7 ps) that the ECO's swaps left. Open on that endpoint.
      - ``signoff`` slack of the top (hold at FF).
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in

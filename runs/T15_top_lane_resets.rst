@@ -58,7 +58,7 @@ T13)::
     round          11       12       13       14       15
     T12            235      197      174      131      130
     T15            341      297      234      151      150
-    T15 minutes    12       15       21       18       17
+    T15 minutes    12       15       21       18       20
 
 After round 15 the route holds 150 violations (T12 130), 127 of them in
 x = 105 to 125 um of the strip, the box at the east end of the output pins
@@ -66,9 +66,8 @@ x = 105 to 125 um of the strip, the box at the east end of the output pins
 again, with the 21 reset-pass buffers and the repair's choices after them
 as the only differences before routing. The router then began one more
 round (its iteration 16, within ``-droute_end_iter 16``) and was still in
-it, 15 minutes on, when the session ended; no routed database, extraction,
-timing ECO or sign-off of T15 exists, so its hold, slew, DRC and LVS
-figures are not measured.
+it, 15 minutes on, when the session ended, so that first route left no
+database. The route was run again to its database (next section).
 
 From round 4 on T15 converges more slowly than T12 on the same placement;
 the 21 hold buffers of the lane-reset pass are the only cells that differ
@@ -92,3 +91,99 @@ Markers after round 1 (marker centres; the strip is y = 0.27 to 10.26 um)::
     gather channel            762       629
     spine                     915       825
     north channel             802       589
+
+The route again, to its database
+--------------------------------
+
+Commit aa79812 runs the detailed route with 12 threads (``TOP_DR_THREADS``)
+and was started from T15's global route with ``make TOP_DR_END_ITER=14
+TOP_ROUTE_REPAIR_ROUNDS=0 top-gds``, which stops after round 14. Every
+round gave the same count as the first route at 8 threads (34,581 after
+round 0 to 151 after round 14), so the router repeats across thread counts
+here. The threads did not buy time: round 0 took 41:54 against 44:23,
+with about 8.2 cores busy out of 12, and the 15 rounds took 17,041 s
+(4 h 44 min; ``runtime.txt``). The stage's log was overwritten 57 minutes
+after the run by a picture target that started the route again (its
+``TOP_DR_END_ITER`` left at the default) and was stopped after 15 minutes;
+the picture targets now build nothing. The counts above were read from
+that log while the route ran. After round 14: 151 violations, 127 of them in x = 105 to
+125 um of the strip and 147 in x = 105 to 137 um (round 14's marker file,
+which is the final report).
+
+What fills that box (x = 105 to 125 um, y = 0 to 10.3 um, 206 um2 of
+rows; cells on the global route's database)::
+
+    flops: merge stage 1   120 SDFHx1
+           output stage     76 SDFHx1
+           merge stage 0    67 SDFHx1
+    clock: 30 delay pads (BUFx8, BUFx4), 20 leaf buffers (BUFx8), 9 others
+    hold buffers            69 HB4xp67
+    scan enable             5 BUFx24 and BUFx12 of repair_design's chain
+    cell area               172.5 um2 of 206 (84%)
+
+The global route's load, by direction, in the strip (average and
+hottest gcell, %)::
+
+    x (um)          20-40   40-105   105-137   137-190   190-240   240-380
+    horizontal      54/88   77/100   84/100    79/98     74/95     72/100
+    vertical        28/83   33/84    36/86     37/89     36/81     33/81
+
+The strip's horizontal tracks (M2, M4, M6) carry the chain bus and are the
+scarce resource along the whole west half, while its vertical tracks stay
+at a third. 47 of the 151 markers name one of four scan-enable nets of
+repair_design's buffer chain (62 to 66 enable pins each, driven by BUFx24),
+which cross the box in overlapping 20 to 25 um spans.
+
+Extraction, ECO and sign-off
+----------------------------
+
+The routed database went through the routing ECO stage at 0 rounds, the
+extraction, the timing ECO and the final stage (849 s in all). Extracted,
+as the ECO reads it (T12's figures from its record)::
+
+                                        T12 before / after   T15 before / after
+    setup, SS, func (ps)                -8.1 / +10.4         -4.8 (21) / +26.1
+    hold, SS, func and shift (ps)       +26.3 / +26.3        +21.3 / +21.3
+    hold, FF, func and shift (ps)       -12.2 (37) / -4.9 (1) -6.0 (7) / -2.7 (1)
+    slew over 320 ps at SS              167 / 47 pins        206 / 72 pins
+    SLVT share                          7.07% / 7.42%        7.05% / 7.37%
+
+The ECO made 61 + 1 hold swaps at FF (LVT to RVT), 26 setup swaps at SS and
+99 slew swaps.
+
+The one hold miss after the ECO is
+``u_header.out_data_q[63]_reg/QN`` to ``u_out_stage.out_data_q[15]_reg/SI``,
+a scan hop, in both modes at FF. The eight lane resets no longer miss:
+the pass on the global route held them after extraction. The slew misses
+sit on the scan-enable net ``load_slew1967`` (a BUFx24 already SLVT, over
+the out-stage and merge-stage 1 flops in the box) and on merge-stage 2
+flops held by their hold at FF.
+
+Sign-off of T15 (``signoff run signoff/fbc_top.toml -j 6``, 2,510 s for
+its slowest check, the DRC)::
+
+    SIGNOFF OPEN fbc_top (not signed off): 24 passed; open: routing, drc,
+    lvs, slack, electrical, record
+
+    routing       sign-off reads 118 violations (router: 151), all but one
+                  in x = 105 to 137 um of the strip; one on M6 beside lane
+                  4's obstruction at (16.43, 150.6)
+    lvs           13 shorts, all at those violations, two to VDD and VSS
+                  (T12: 14, one of them between two lane outputs on M7)
+    drc           6 rules in 164 sampled windows: M4.AUX.3 14, M4.S.1 12,
+                  M4.S.2 4, V3.S.1 1, V3.S.2 2, V4.S.1-2-3 1
+    slack         hold -2.7 ps at FF, func and shift, one endpoint
+                  (u_header.out_data_q[63]_reg/QN to
+                  u_out_stage.out_data_q[15]_reg/SI); setup +26.1 ps
+    electrical    slew: 72 pins at SS, 33 at TT, 62 at FF; worst 409 ps at
+                  _16355_/C2 (SS), 388 ps at u_out_stage.out_data_q[229]_reg/SE
+                  (FF)
+    ir            1.149% VDD (8.04 mV at a spine bus repeater, 153.0, 104.0),
+                  1.637% VSS (11.5 mV at the header SRAM); at most 2.1%
+    power         160.81 mW at TT, each lane at 15.72 mW (replayed virus
+                  vectors)
+
+Against T12, T15 closes the lanes' reset hold and gains 15.7 ps of setup
+at SS, on more routing violations (151 against 130) and more slew pins (72
+against 46), all in or beside the same box.
+

@@ -210,11 +210,11 @@ with ideal clocks. A dash means the stage was not reached.
      - 22,087 cells after repair (taps aside)
    * - T15
      - fbc_top, T12's flow with the lane resets held to 70 ps at FF
-     - 574fe28
-     - detailed route, in its 17th round when the session ended; not extracted or signed off
-     - -16.1 (global route's parasitics, after repair on them)
-     - -140.7 (global route's parasitics)
-     - +22.1 (SS), +10.1 (FF), global route's parasitics; lane resets +70.0 to +85.7 at FF
+     - 574fe28 (placement to global route), aa79812 (detailed route to sign-off)
+     - sign-off: ``SIGNOFF OPEN fbc_top: 24 passed``; open: routing, drc, lvs, slack, electrical, record
+     - +26.1 (extracted, after the ECO; -16.1 on the global route's parasitics)
+     - 0 (extracted, after the ECO; -140.7 on the global route's parasitics)
+     - -2.7 (FF, one scan hop), +21.3 (SS), extracted after the ECO; lane resets met
      - 0
-     - 150 router after round 15, 127 of them at the east end of the output pins (T12: 130, 125 there); rounds 0 to 14: 34,581 / 16,523 / 13,274 / 6,258 / 4,802 / 3,907 / 3,277 / 2,790 / 1,780 / 1,330 / 448 / 341 / 297 / 234 / 151
-     - 22,275 cells after repair (taps aside)
+     - 151 router after 15 rounds (sign-off reads 118), 127 of them at the east end of the output pins (T12: 130, 125 there); 13 LVS shorts; 34 deck markers in 6 rules (164 sampled windows)
+     - 22,266 cells after the ECO (taps aside)

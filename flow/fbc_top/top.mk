@@ -347,11 +347,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/6_gds
 # TOP_PICTURE_RUN is the run that built the databases, which the pictures' titles name. M8 goes
 # to the router with no capacity, so the congestion map reads the signal layers M2 to M7.
 TOP_PICTURE_RUN ?= T6
-top-picture: $(TOP_BUILD)/6_final.odb
-	$(PICTURE) placement $< doc/images/fbc_top_placement.png --run $(TOP_PICTURE_RUN) --width 1400
+# The pictures read the databases as they are and build nothing: a stage variable left at its
+# default (TOP_DR_END_ITER) would otherwise start the route again.
+top-picture:
+	test -f $(TOP_BUILD)/6_final.odb
+	$(PICTURE) placement $(TOP_BUILD)/6_final.odb doc/images/fbc_top_placement.png --run $(TOP_PICTURE_RUN) --width 1400
 
-top-congestion-picture: $(TOP_BUILD)/5_1_global_route.odb
-	$(PICTURE) congestion $< doc/images/fbc_top_congestion.png --run $(TOP_PICTURE_RUN) --width 1400 \
+top-congestion-picture:
+	test -f $(TOP_BUILD)/5_1_global_route.odb
+	$(PICTURE) congestion $(TOP_BUILD)/5_1_global_route.odb doc/images/fbc_top_congestion.png --run $(TOP_PICTURE_RUN) --width 1400 \
 	  --layers "M2 M3 M4 M5 M6 M7"
 
 include $(TOP_FLOW)/handoff.mk

@@ -17,25 +17,21 @@ whole sign-off run on the replayed virus vectors (run T7, `SIGNOFF PASS
 fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`;
 rebuilt from committed files on a new machine for run T13, it passed again
 with the same figures (setup +17.8 ps, hold +3.1 ps, 15.722 mW). The
-top's last whole sign-off run (T12, `SIGNOFF OPEN fbc_top: 24 passed`) passes setup at every
-corner and mode, hold in shift mode (the AXI4-Lite inputs, open in T9), the
-port registers' skew, the clocks check and the static drop
-(1.166% on VDD and 1.637% on VSS against 2.1%). Still open, each with its figure in
-`signoff/pending`:
+top's last whole sign-off run (T15, from commit aa79812, `SIGNOFF OPEN fbc_top: 24 passed`) passes setup at every
+corner and mode (+26.1 ps at SS), the lanes' resets (T12: -4.9 ps at FF),
+hold in shift mode, the port registers' skew, the clocks check and the
+static drop. Still open, each with its figure in `signoff/pending`:
 
-- 130 routing violations after 16 rounds (sign-off's check reads 99), 14 LVS
-  shorts and 27 DRC markers in 5 rules on M4, V3 and V4.
-  125 of the violations, 13 of the shorts and every DRC marker lie in 19 x 9 um at the east
-  end of the `m_axis` pin row, beside 240 flops of the output stage and
-  merge stages 0 and 1. Walking the top's scan chains along the built tree
-  took that box from 85% to 80% full and its hold cells from 152 to 69, but
-  the markers stayed. One short joins two lane outputs on M7, and one
-  marker lies on M6 beside lane 4, as in T8 and T9.
-- Hold: one endpoint at FF, -4.9 ps on lane 5's reset, whose flop and
-  inverter are RVT already (T9: 42 endpoints, -5.5 ps).
-- Slew: 46 pins at SS (worst 409 ps against 320) and 7 at TT and FF, after
-  the timing ECO's slew swaps (T9: 197 at SS); their drivers are SLVT
-  already or held by hold at FF, and need bigger cells.
+- 151 routing violations after 15 rounds (sign-off's check reads 118), 13
+  LVS shorts and 34 DRC markers in 6 rules on M4, V3 and V4 in the deck's 164 sampled windows. 127 of the violations lie in 20 x 10 um at the east
+  end of the `m_axis` pin row, beside 263 flops of the output stage and
+  merge stages 0 and 1 (84% full). The best routed figure stays T12's 130
+  on the same placement.
+- Hold: one endpoint at FF, -2.7 ps on a scan hop
+  (`u_header.out_data_q[63]` to `u_out_stage.out_data_q[15]/SI`).
+- Slew: 72 pins at SS (worst 409 ps against 320), 33 at TT and 62 at FF,
+  after the timing ECO's slew swaps: the scan-enable net of a BUFx24 already
+  SLVT over the same box, and merge-stage flops held by their hold at FF.
 
 Run T12 walks the top's chains again along the built tree, repairs hold in
 shift mode on the global route, and mends slew after routing by Vt swaps;
@@ -43,9 +39,9 @@ see `runs/T11_T12_top_scan_order_and_slew.rst`. Run T11 met slew on the
 global route instead, with about 800 buffers, and was stopped: its detailed
 route ran at twice T9's violations. T12's databases came from the flow of
 commit b34a385 with `make TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0
-top-gds`, since its route was bounded at 16 rounds for time; the same
-command at the present commit runs T15's flow (T12's with the lanes'
-resets held to 70 ps at FF). Run T13 (commit d54b823) lowered the
+top-gds`, since its route was bounded at 16 rounds for time. T15's came
+from commit aa79812 with `make TOP_DR_END_ITER=14 TOP_ROUTE_REPAIR_ROUNDS=0
+top-gds` (15 rounds, 4 h 44 min), which the present commit repeats. Run T13 (commit d54b823) lowered the
 placement density at the east end of the output pins (that box 54% full at
 the global route, against 82% in T12), held the lanes' resets to their own
 70 ps of hold at FF and put 204 drivers one size up where the global
@@ -58,14 +54,14 @@ cf51238) ran the strip's first placement at a density of 0.70 instead of
 on the global route (+4.0 ps), but its detailed route ran a third above
 T12's violations, spread along the whole strip, and was stopped in its
 third round; see `runs/T14_top_strip_density.rst`. Run T15 is T12's flow
-with the lanes' resets held to 70 ps at FF; see
-`runs/T15_top_lane_resets.rst`. The RTL is frozen at
+with the lanes' resets held to 70 ps at FF, routed to its database and
+signed off; see `runs/T15_top_lane_resets.rst`. The RTL is frozen at
 commit 93fb886, with the outline and pin order in `doc/outline.rst`.
 Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 
-![fbc_top placement by unit and region, final database of run T12](doc/images/fbc_top_placement.png)
+![fbc_top placement by unit and region, final database of run T15](doc/images/fbc_top_placement.png)
 
-![fbc_top global-route congestion, run T12](doc/images/fbc_top_congestion.png)
+![fbc_top global-route congestion, run T15](doc/images/fbc_top_congestion.png)
 
 ## Targets and results
 
@@ -79,20 +75,20 @@ Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
 | setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup -1.7 ps, hold +17.6 ps (SS); hold +9.9 ps (FF) | T12 |
 | setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -18.2 ps (TNS -202.6), hold +22.6 ps (SS); hold +10.1 ps (FF) | T12 |
-| sign-off, top | `SIGNOFF PASS` | not signed off (`SIGNOFF OPEN`, 24 checks pass, clocks and IR among them): routing, LVS, DRC, slack and electrical open (see `signoff/pending`) | T12 |
-| setup and hold, top (extracted, sign-off) | slack >= 0 | setup +10.4 ps (SS, func), met in every mode and corner; hold met in shift mode, the AXI4-Lite inputs included; hold -4.9 ps at FF on one endpoint, lane 5's reset, in both modes (T9: -5.5 ps on 42 in func, -12.2 ps in shift) | T12 |
-| top detailed route | no violation | 130 violations after 16 rounds, 125 of them at the east end of the output pins (T9: 101) | T12 |
-| top port registers from the mean arrival | within 47.15 ps (5%) | 31.8 ps at SS (`u_header.out_data_q[45]`, earliest) | T12 |
+| sign-off, top | `SIGNOFF PASS` | not signed off (`SIGNOFF OPEN`, 24 checks pass, clocks and IR among them): routing, DRC, LVS, slack, electrical and record open (see `signoff/pending`) | T15 |
+| setup and hold, top (extracted, sign-off) | slack >= 0 | setup +26.1 ps (SS, func, the flow's ECO), met in every mode and corner; hold met in shift mode and on the lanes' resets (T12: -4.9 ps); hold -2.7 ps at FF on one endpoint, a scan hop (`u_header.out_data_q[63]` to `u_out_stage.out_data_q[15]/SI`), in both modes | T15 |
+| top detailed route | no violation | 151 violations after 15 rounds, 127 of them at the east end of the output pins; best 130 after 16 rounds (T12, same placement) | T15, T12 |
+| top port registers from the mean arrival | within 47.15 ps (5%) | 34.1 ps at SS (`u_header.out_data_q[45]`, earliest), the timing ECO's report; sign-off's clocks check passes | T15 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
 | top's own logic | about 16,000 cells | 13,292 synthesized, 22,222 after the tree and repair, taps aside | T1, T12 |
-| SLVT share | <= 32% each level | lane 4.0%, top 7.4% (final databases) | L5, T12 |
+| SLVT share | <= 32% each level | lane 4.0%, top 7.37% (final databases) | L5, T15 |
 | scan chains | <= 400 flops | lane 20 of 314 to 315; top 12 of 284 to 285, lane chains 317 at the top | L2, T4 |
 | lane utilization | 58% at start | 58.0% at floorplan, 62% routed | L2, L5 |
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
-| static drop at the top | <= 2.1% at virus power | 1.166% (VDD, spine bus repeaters), 1.637% (VSS, at the header SRAM), fed over each bump's pad (T6: 2.51% and 2.67%) | T12 |
+| static drop at the top | <= 2.1% at virus power | 1.149% (VDD, spine bus repeaters), 1.637% (VSS, at the header SRAM), fed over each bump's pad (T6: 2.51% and 2.67%) | T15 |
 | channel load at global route | <= 80% of usable tracks | after the tree: strip 46 to 68%, gather channel 16 to 47%, spine 16 to 65%, north channel 17 to 50%, centre column 40%, M7 over each south lane 37 to 43%; overflow 0 | T8 |
 | virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW); top 1.476 (160.838 over 108.937 mW) with each lane at its own workload's power, both on the replayed vectors | T7, T9 |
 | lane power, virus workload | | 15.72 mW at TT (replayed vectors) | T7 |
@@ -113,13 +109,17 @@ generator, the own drop check and the drop maps (`runs/drop_maps_T6.rst`, `runs/
 the hand-off views (`make handoff`), the integration notes
 (`doc/integration.rst`), and CI.
 
-Closed at the top's sign-off in runs T8, T9 and T12, which had been open in
-T6:
+Closed at the top's sign-off in runs T8, T9, T12 and T15, which had been
+open in T6:
 
-- Static drop: 1.166% on VDD and 1.637% on VSS against 2.1% (T12). The M5
-  pairs stand 3.0 um apart, and M8 and M9 are wider.
-- Setup at every corner and mode: +10.4 ps at SS (T12), against -1,683 ps
-  in T6.
+- Static drop: 1.149% on VDD and 1.637% on VSS against 2.1% (T15; T12
+  1.166% and 1.637%). The M5 pairs stand 3.0 um apart, and M8 and M9 are
+  wider.
+- Setup at every corner and mode: +26.1 ps at SS in the flow's ECO (T15;
+  T12 +10.4), against -1,683 ps in T6.
+- The lanes' reset hold at FF: T12's last miss (-4.9 ps on lane 5) meets
+  after extraction in T15, whose repair on the global route holds the eight
+  resets to 70 ps at FF.
 - Hold in shift mode, the AXI4-Lite inputs included (T12; -12.2 ps at FF
   in T9): the repair on the global route has a shift-mode session at FF.
 - The lanes' reset hold through the merge cells: they no longer detour
@@ -155,30 +155,27 @@ Open, with their rows in `signoff/pending`:
   changes the gather or the output pins' spread, as the design review's
   P26 says. The routing ECO stage (`make top-route-repair`) did not
   converge there on T9. Run T15 (T12's placement again, with the lane
-  reset pass) stood at 150 violations after round 15, 127 of them in the
-  same box; its route had not ended when the session did, so it is not
-  extracted or signed off.
-- Hold: -4.9 ps at FF in both modes on one endpoint, lane 5's reset from
-  `u_clocks_resets.lane_rst_n_q[5]`, whose flop and inverter are RVT
-  already; flat timing reads it at -13.0 ps. A post-route hold ECO with new
-  cells disturbed the whole route on T8's database, and is not in the flow.
-  T13 held the eight lane resets to 70 ps at FF on the global route (12
-  hold buffers), which its stopped route left unmeasured after extraction;
-  T15 does the same on T12's placement (70.0 to 85.7 ps at FF on the
-  global route, lane 5 84.8 ps), not yet extracted.
-- Slew: 46 pins over 320 ps at SS (worst 409 ps) and 7 at TT and at FF
-  (worst 350.5 ps on a clock gate's test enable at FF), after the ECO's
-  slew swaps (167 pins before them). Their drivers are SDFHx1 flops already
-  SLVT, flops held by their hold at FF, and two buffers already SLVT; they
-  need bigger drivers. Meeting slew on the global route instead took about
-  800 buffers and doubled the detailed route's violations (T11, stopped).
-  T13 put 204 drivers one size up instead where the global route's slew
-  read over 213 ps (141 of them scan flops to SDFHx2), unmeasured after
-  extraction since its route was stopped; T13 and T14, both with it,
-  routed slower than T12. Stage 5_5_resize (`make TOP_RESIZE_ROUNDS=1
-  top-resize`) now steps the drivers left over the limit after the Vt
-  swaps one size up on the routed database and routes their nets again;
-  it has not yet run on a routed database.
+  reset pass) holds 151 violations after round 14 (the same count at 8 and
+  at 12 threads), 127 of them in the same box, which holds 263 flops, 59
+  clock buffers and 69 hold buffers in 206 um2 (84%); the global route
+  loads the strip's horizontal tracks to 72-84% along its west half and its
+  vertical ones to about a third. Its signed-off database reads 118
+  violations in sign-off's check and 13 LVS shorts, all in that box.
+- Hold: -2.7 ps at FF in both modes on one scan hop, from
+  `u_header.out_data_q[63]` to `u_out_stage.out_data_q[15]/SI` (T15). The
+  lanes' resets, T12's one miss (-4.9 ps), now meet hold after
+  extraction: the repair on the global route holds them to 70 ps at FF.
+- Slew: 72 pins over 320 ps at SS (worst 409 ps), 33 at TT and 62 at FF,
+  after the ECO's slew swaps (206 pins before them; T12: 46 at SS). Most
+  hang on a scan-enable net of repair_design's buffer chain, driven by a
+  BUFx24 already SLVT over the box above, and on merge-stage 2 flops held
+  by their hold at FF; they need bigger drivers or a scan-enable tree of
+  its own. Meeting slew on the global route instead took about 800 buffers
+  and doubled the detailed route's violations (T11, stopped). Stage
+  5_5_resize (`make TOP_RESIZE_ROUNDS=1 top-resize`) steps the drivers
+  left over the limit after the Vt swaps one size up on the routed
+  database and routes their nets again; it has not yet run on a routed
+  database.
 - The repair on the global route reads the SDC before the wires are
   estimated, so the register that `at_mean_arrival` chooses as the port
   budgets' reference sits 16 ps after the mean at FF, and the input ports'
