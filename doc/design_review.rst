@@ -535,3 +535,22 @@ is part of the specification.
        afterwards, so the order stays; the timing ECO reads the SDC after
        the extracted parasitics and mends what is left by Vt swaps.
      - The stage reports of 5_1 at FF; ``signoff`` slack of the top.
+   * - P29
+     - Found by the project's flat timing check (T12): the port budgets
+       count from the register that ``at_mean_arrival`` puts nearest the
+       mean clock arrival of the design's registers. Loaded flat, the
+       lanes' registers join that mean, which sign-off leaves out since
+       it times the lanes through their views; every input budget moved
+       later, and flat timing read -33.8 ps of setup at SS on
+       ``s_axis_tvalid`` that sign-off does not see.
+     - minor
+     - Each flat session reads the reference register that sign-off chose
+       for each clock at the same mode and corner (its written
+       constraints) and times the project's SDC with the mean replaced by
+       that register; a clock with no reference or with two fails. On
+       T15 flat timing reads +26.1 ps setup and +21.2 ps hold at SS in
+       func mode, as sign-off does, and the same one hold miss at FF
+       (-2.7 ps).
+     - ``make own-flat-timing``; ``make own-bad-flat-timing-reference``
+       (two reference registers for one clock, refused).
+

@@ -187,3 +187,19 @@ Against T12, T15 closes the lanes' reset hold and gains 15.7 ps of setup
 at SS, on more routing violations (151 against 130) and more slew pins (72
 against 46), all in or beside the same box.
 
+Own checks on T15 (``make own-checks``: 8 passed, 1 failed)::
+
+    four-state, scan shift        pass (172 of 172 top chains, 20 of 20 lane chains)
+    Vt share                      pass at both levels
+    power ratio                   lane 1.431, top 1.476 (160.830 over 108.951 mW)
+    drop at 1.25 x virus power    top 1.429% VDD, 1.361% VSS; lanes and top
+                                  added 1.343% and 1.400% (target 3%)
+    flat timing                   func SS setup +26.1, hold +21.2; shift SS
+                                  hold +22.5; func and shift FF hold -2.7 (FAIL)
+
+Flat timing (commit aa79812) now counts the port budgets from the reference
+registers that sign-off chose (``lane_scan_out_q[5]_reg/CLK`` for clk at
+SS in func mode), and its only miss is sign-off's scan hop at FF. The
+bad input (two reference registers for one clock) was refused
+(``make own-bad-flat-timing-reference``).
+

@@ -90,9 +90,9 @@ Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
 | static drop at the top | <= 2.1% at virus power | 1.149% (VDD, spine bus repeaters), 1.637% (VSS, at the header SRAM), fed over each bump's pad (T6: 2.51% and 2.67%) | T15 |
 | channel load at global route | <= 80% of usable tracks | after the tree: strip 46 to 68%, gather channel 16 to 47%, spine 16 to 65%, north channel 17 to 50%, centre column 40%, M7 over each south lane 37 to 43%; overflow 0 | T8 |
-| virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW); top 1.476 (160.838 over 108.937 mW) with each lane at its own workload's power, both on the replayed vectors | T7, T9 |
+| virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW); top 1.476 (160.830 over 108.951 mW) with each lane at its own workload's power, both on the replayed vectors | T7, T15 |
 | lane power, virus workload | | 15.72 mW at TT (replayed vectors) | T7 |
-| top power, virus workload | | 160.8 mW at TT, each lane at 15.72 mW (replayed vectors) | T9 |
+| top power, virus workload | | 160.8 mW at TT, each lane at 15.72 mW (replayed vectors) | T15 |
 | mutants caught | 26 of 30 and 14 of 20 | lane 49 of 50; top 49 of 50, the survivor the unreachable bit 6 of the tile count (mutant 13) | mutant runs, commits 0085604 (lane) and cf79ccc (top) |
 | line and branch coverage | >= 90% | 100% at both levels | commit 0085604 |
 
@@ -184,19 +184,23 @@ Open, with their rows in `signoff/pending`:
   Reading it after the estimate left `repair_timing -hold` inserting no
   buffer for endpoints that it had found short; the ECO's hold swaps mend
   what is left after routing.
-- The project's own checks on T12 (`make own-checks`): four-state, scan
-  shift (172 of 172 top chains, 20 of 20 lane chains), Vt share at both
-  levels and the drop checks at both levels pass. The power-ratio checks
-  were not measured on T12: the machine that held its databases was
-  replaced while they ran (T9's ratio stands in the table).
-  Flat timing fails: its hold at FF, in both modes, is the lane reset
-  above, 8 ps worse than through the lane's view (-13.0 ps), and its setup
-  at SS reads -33.8
-  ps on `s_axis_tvalid` to `u_distributor.valid_q[2]`, where the flat load
-  puts the lanes' registers into the mean clock arrival that the port
-  budgets count from.
+- The project's own checks on T15 (`make own-checks`): 8 pass, flat
+  timing fails. Four-state, scan shift (172 of 172 top chains, 20 of 20
+  lane chains), Vt share at both levels, both power ratios (lane 1.431, top
+  1.476 with each lane at its own run of the workload) and the drop checks
+  at both levels pass (top at 1.25 times virus power 1.429% on VDD and
+  1.361% on VSS; lanes and top added 1.343% and 1.400% against 3%). Flat
+  timing now counts the port budgets from the reference registers that
+  sign-off chose (T12 read -33.8 ps of setup at SS from a mean that took in
+  the lanes' registers), and reads what sign-off reads: setup +26.1 ps and
+  hold +21.2 ps at SS in func mode, and the same one hold miss at FF,
+  -2.7 ps on the scan hop above.
 - The lane's hold margin for flat timing: the lane holds +3.1 ps at FF alone
-  (L5), where flat timing has read hold inside a block 4 to 8 ps worse.
+  (L5). Flat timing of T15 reports only its worst hold path at FF, the
+  top's scan hop (-2.7 ps), so paths inside the lanes hold at least that;
+  whether any of them falls below 0 ps has not been listed yet (a session
+  listing the flat hold violators crashed in sta when first tried), and the
+  lane was not rebuilt.
 
 ## Building and testing
 
