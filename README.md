@@ -18,8 +18,8 @@ fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`;
 rebuilt from committed files on a new machine for run T13, it passed again
 with the same figures (setup +17.8 ps, hold +3.1 ps, 15.722 mW). The
 top's last whole sign-off run (T15, from commit aa79812, `SIGNOFF OPEN fbc_top: 24 passed`) passes setup at every
-corner and mode (+26.1 ps at SS), the lanes' resets (T12: -4.9 ps at FF),
-hold in shift mode, the port registers' skew, the clocks check and the
+corner and mode (+26.1 ps at SS), hold on the lanes' resets (T12: -4.9 ps
+at FF on lane 5's), hold in shift mode, the port registers' skew, the clocks check and the
 static drop. Still open, each with its figure in `signoff/pending`:
 
 - 151 routing violations after 15 rounds (sign-off's check reads 118), 13
