@@ -12,6 +12,9 @@ proc libraries {corner} {
   global platform_dir
   set files [glob -nocomplain $platform_dir/lib/NLDM/asap7sc7p5t_*_${corner}_nldm_2*.lib*]
   set files [lsearch -all -inline -not $files *SRAM*]
+  # The kit has a second release of one FF library (SIMPLE_RVT, 250407); the flow and sign-off
+  # read the first (211120), and a cell defined twice would be timed from either.
+  set files [lsearch -all -inline -not $files *_250407.lib*]
   # The header SRAM has a typical view only; the SDC derates it by 10%.
   lappend files $platform_dir/lib/NLDM/fakeram7_256x32.lib
   return $files
@@ -109,6 +112,27 @@ if {[info exists ::env(FLAT_CORNER)]} {
   puts "UNANNOTATED loaded $loaded dangling $dangling"
   report_checks -path_delay max -format full_clock_expanded -digits 1
   report_checks -path_delay min -format full_clock_expanded -digits 1
+  # Hold inside each lane, against the lane's own sign-off: endpoints under 20 ps by lane
+  set counts {}
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 20.0] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if {![regexp {^(u_lane_[0-7])/} $name -> lane]} continue
+    set slack [get_property $path_end slack]
+    dict incr counts $lane
+    if {![dict exists $worst $lane]} {
+      dict set worst $lane [list $slack $name [get_full_name [get_property $path_end startpoint]]]
+    }
+  }
+  foreach lane $lanes {
+    if {[dict exists $worst $lane]} {
+      lassign [dict get $worst $lane] slack name start
+      puts [format "LANE_HOLD %s %d %.1f %s from %s" $lane [dict get $counts $lane] $slack $name $start]
+    } else {
+      puts "LANE_HOLD $lane 0 none"
+    }
+  }
   puts "SLACK setup [worst_slack -max] hold [worst_slack -min]"
   exit 0
 }
@@ -187,6 +211,19 @@ foreach mode $modes {
       set failed 1
     }
     puts [format "%s  flat_timing %s %s: worst setup %.1f ps, worst hold %.1f ps" $verdict $mode $corner $setup $hold]
+    set lane_lines [regexp -all -inline -line {^LANE_HOLD .*$} $text]
+    if {[llength $lane_lines] != 8} {
+      puts "FAIL  flat_timing $mode $corner: hold inside the lanes not reported for all eight, log in $log"
+      set failed 1
+    }
+    foreach line $lane_lines {
+      if {[regexp {^LANE_HOLD (\S+) (\d+) (\S+) (\S+) from (\S+)$} $line -> lane count slack pin start]} {
+        puts [format "      %s %s %s: hold inside the lane %.1f ps at %s, %d endpoints under 20 ps" $mode $corner \
+          $lane $slack $pin $count]
+      } else {
+        puts "      $mode $corner: [string range $line 10 end] (no endpoint of the lane under 20 ps)"
+      }
+    }
   }
 }
 exit $failed

@@ -7,7 +7,12 @@
 # with every other cell locked, the wires of its nets are destroyed, and the router routes them
 # again among the wires that stay. A step stands only if the net's slew falls, the worst setup
 # slack at SS does not fall by more than 0.5 ps, and the cell's hold slack at FF, less the step's
-# estimated cost there, stays above ECO_SLEW_HOLD_GUARD. Nets left over the limit are listed.
+# estimated cost there, stays above ECO_SLEW_HOLD_GUARD. A buffer or inverter already at its
+# biggest size (the scan enable's BUFx24 of run T15, 62 to 66 enable pins a net) instead hands the
+# farther half of its loads, by distance from it, to a new buffer of 12 at their centre. Nets left
+# over the limit are listed. The hold session (eco_hold.tcl) leaves its delay cells unplaced in
+# the input database: they are legalized and routed here too, and each must keep ECO_SETUP_ROOM of
+# setup at SS through it.
 source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
@@ -170,16 +175,81 @@ for {set round 0} {$round < 3} {incr round} {
   puts "round $round: [dict size $drivers] drivers over [format %.0f $target_ps] ps, $stepped steps"
   if {$stepped == 0} break
 }
+
+# Load splits where no bigger size is left
+set splits {}
+set serial 0
+foreach inst [$block getInsts] {
+  if {[regexp {^eco_split_([0-9]+)$} [$inst getName] -> number] && $number >= $serial} {
+    set serial [expr {$number + 1}]
+  }
+}
+set split_drivers {}
+foreach entry [slew_violators $target_ps] {
+  set inst [driver_of [lindex $entry 0]]
+  if {$inst eq "NULL" || ![dict exists $refused [$inst getName]]} continue
+  if {![string match "no bigger size*" [dict get $refused [$inst getName]]]} continue
+  if {![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} continue
+  dict set split_drivers [$inst getName] $inst
+}
+dict for {name inst} $split_drivers {
+  lassign [$inst getLocation] dx dy
+  set loads {}
+  foreach pin [load_pins $inst] {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set lx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set ly [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend loads [list [get_full_name $pin] $lx $ly [expr {abs($lx - $dx) + abs($ly - $dy)}]]
+  }
+  if {[llength $loads] < 4} continue
+  set far [lrange [lsort -real -decreasing -index 3 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set cx [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 1 }]] / [llength $far]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap load $far { lindex $load 2 }]] / [llength $far]}]
+  regexp {_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> vt
+  set buffer_name eco_split_$serial
+  # insert_buffer appends a number to the names that it is given: the buffer is found as the new
+  # driver of the first far load and named again.
+  set first [lindex $far 0 0]
+  insert_buffer -buffer_cell BUFx12f_$vt -load_pins [get_pins [lmap load $far { lindex $load 0 }]] \
+    -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] -buffer_name $buffer_name \
+    -net_name eco_split_net_$serial
+  incr serial
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $first]] -filter "direction == output"]
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {[llength $driver] != 1 || ![string match ${buffer_name}* [$buffer getName]]} {
+    error "no split buffer drives $first after the insertion"
+  }
+  $buffer rename $buffer_name
+  $buffer setPlacementStatus PLACED
+  dict set splits $buffer_name [list $name [llength $loads] [llength $far]]
+  dict set refused $name "split: [llength $far] of [llength $loads] loads to $buffer_name"
+}
+
+# Delay cells of the hold session, with their setup at SS
+set hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    lappend hold_cells [$inst getName]
+  }
+}
+set hold_lines {}
+foreach name $hold_cells {
+  set slack [get_property [get_pins $name/Y] slack_max]
+  if {![string is double -strict $slack] || $slack < $::env(ECO_SETUP_ROOM)} {
+    error "delay cell $name leaves $slack ps of setup at SS through it, under $::env(ECO_SETUP_ROOM) ps"
+  }
+  lappend hold_lines [format "%s  %s  setup at SS through it %.1f ps" $name [[[$block findInst $name] getMaster] getName] $slack]
+}
 set after_estimate [slew_violators $limit_ps]
 
 # Legal places for the grown cells, every other cell locked
-set changed [dict keys $steps]
+set changed [concat [dict keys $steps] [dict keys $splits] $hold_cells]
 if {$changed ne ""} {
   remove_fillers
   global_route -start_incremental
   set statuses {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [dict exists $steps [$inst getName]]} continue
+    if {[$inst isFixed] || [lsearch -exact $changed [$inst getName]] >= 0} continue
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
@@ -221,7 +291,8 @@ if {$changed ne ""} {
     }
     puts "$pin_name had no access point: its net [[$iterm getNet] getName] is routed again"
   }
-  puts "[llength $changed] cells one size up, $moved of them moved by legalization, $destroyed nets routed again"
+  puts "[dict size $steps] cells one size up, [dict size $splits] split buffers, [llength $hold_cells] delay cells;\
+    $moved of them moved by legalization, $destroyed nets routed again"
   global_route -end_incremental
   set_routing_layers -signal M2-M7 -clock M4-M7
   # The router stops after its iterations 0 to 7, since it searches the main route's markers again too
@@ -238,11 +309,18 @@ set file [open $prefix.txt w]
 puts $file "slew steps at ss, func mode with scan_en free, target [format %.0f $target_ps] ps, limit $limit_ps ps"
 puts $file [format "pins over the limit on the extracted wires: %d before, %d after the steps (estimate before rerouting)" \
   [llength $before] [llength $after_estimate]]
-puts $file "[llength $changed] cells one size up"
+puts $file "[dict size $steps] cells one size up"
 dict for {name step} $steps {
   lassign $step from slew_before to slew_after
   puts $file [format "%s  %s -> %s  %.1f -> %.1f ps" $name $from $to $slew_before $slew_after]
 }
+puts $file "[dict size $splits] split buffers (their nets' slews are judged after routing, not in the estimate)"
+dict for {name split} $splits {
+  lassign $split driver count far
+  puts $file [format "%s  BUFx12f takes %d of the %d loads of %s" $name $far $count $driver]
+}
+puts $file "[llength $hold_cells] delay cells from the hold session"
+foreach line $hold_lines { puts $file $line }
 puts $file "pins left over the limit (estimate):"
 foreach entry $after_estimate {
   set inst [driver_of [lindex $entry 0]]

@@ -309,13 +309,17 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 	  $(TOP_REPORTS)/5_4_eco_hold_ff_shift_swaps.txt $(TOP_REPORTS)/5_4_eco_setup_ss_func_swaps.txt \
 	  $(TOP_REPORTS)/5_4_eco_slew_ss.txt > $(TOP_REPORTS)/5_4_eco_summary.txt
 
-# 5_5 slew by bigger drivers: the drivers of nets still over the limit after the Vt swaps step one
-# size up, are legalized with every other cell locked, and have their nets routed again, guarded by
-# hold at FF as the timing ECO's last sessions read it. With TOP_RESIZE_ROUNDS=0, the default until
-# a signed-off run has used the stage, it passes the ECO's database on unchanged.
+# 5_5 hold by delay cells and slew by bigger drivers. First each endpoint still short of hold at
+# FF after the Vt swaps gets a delay cell in front of it (eco_hold.tcl, func then shift mode).
+# Then the drivers of nets still over the slew limit step one size up, or, at their biggest size,
+# hand half their loads to a new buffer (eco_resize.tcl). The new and grown cells are legalized
+# with every other cell locked and have their nets routed again, guarded by hold at FF as the
+# timing ECO's last sessions read it and by setup at SS. With TOP_RESIZE_ROUNDS=0, the default
+# until a signed-off run has used the stage, it passes the ECO's database on unchanged.
 TOP_RESIZE_ROUNDS ?= 0
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
+  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/shift_enables.tcl constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc \
   $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
   rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) fill $(TOP_FILL_CELLS)$(strip \
   )$(if $(filter-out 0,$(TOP_RESIZE_ROUNDS)), threads $(TOP_DR_THREADS))))
@@ -323,7 +327,11 @@ $(TOP_BUILD)/5_5_resize.odb: $(TOP_BUILD)/stamps/5_5_resize
 ifeq ($(TOP_RESIZE_ROUNDS),0)
 	cp $(TOP_BUILD)/5_4_eco.odb $@
 else
-	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) INPUT_DB=$(TOP_BUILD)/5_4_eco.odb OUTPUT_DB=$@ \
+	$(call run_stage,$(TOP_LOGS)/5_5_hold_ff_func.log,env $(TOP_ECO_ENV) ECO_MODE=func \
+	  INPUT_DB=$(TOP_BUILD)/5_4_eco.odb OUTPUT_DB=$(TOP_ECO)/hold_cells_func.odb $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl)
+	$(call run_stage,$(TOP_LOGS)/5_5_hold_ff_shift.log,env $(TOP_ECO_ENV) ECO_MODE=shift \
+	  INPUT_DB=$(TOP_ECO)/hold_cells_func.odb OUTPUT_DB=$(TOP_ECO)/hold_cells.odb $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl)
+	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) INPUT_DB=$(TOP_ECO)/hold_cells.odb OUTPUT_DB=$@ \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
 	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" \
 	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
