@@ -253,11 +253,19 @@ if {$changed ne ""} {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
+  # The incremental global route routes only nets that change after its start. The new cells
+  # were made before it, so each is moved by a site and back to hand its nets to the router: in
+  # run T15b a split buffer that legalization left in place kept its new net without guides, and
+  # the detailed route left that net open.
+  set site [[lindex [$block getRows] 0] getSite]
   set origins {}
   foreach name $changed {
     set inst [$block findInst $name]
-    dict set origins $name [$inst getLocation]
+    lassign [$inst getLocation] x y
+    dict set origins $name [list $x $y]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + [$site getWidth]}] $y
+    $inst setLocation $x $y
   }
   detailed_placement
   dict for {name status} $statuses {
@@ -298,6 +306,14 @@ if {$changed ne ""} {
   # The router stops after its iterations 0 to 7, since it searches the main route's markers again too
   set bound {-droute_end_iter 7}
   detailed_route -output_drc $prefix.drc.rpt -verbose 1 {*}$bound
+  # Every net of a changed cell must come out of the router with wires
+  foreach name $changed {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$net getWire] eq "NULL"} { error "net [$net getName] of $name has no wires after the detailed route" }
+    }
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect

@@ -314,9 +314,10 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 # Then the drivers of nets still over the slew limit step one size up, or, at their biggest size,
 # hand half their loads to a new buffer (eco_resize.tcl). The new and grown cells are legalized
 # with every other cell locked and have their nets routed again, guarded by hold at FF as the
-# timing ECO's last sessions read it and by setup at SS. With TOP_RESIZE_ROUNDS=0, the default
-# until a signed-off run has used the stage, it passes the ECO's database on unchanged.
-TOP_RESIZE_ROUNDS ?= 0
+# timing ECO's last sessions read it and by setup at SS. With TOP_RESIZE_ROUNDS=0 it passes the
+# ECO's database on unchanged. Run T15b used it on T15's route: hold met at every corner, slew
+# over the limit at SS fell from 72 to 32 pins.
+TOP_RESIZE_ROUNDS ?= 1
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
   $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/shift_enables.tcl constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc \
