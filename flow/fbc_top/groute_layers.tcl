@@ -31,3 +31,15 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
+
+# The strip's horizontal layers west of the pixel input pins
+# On the global route of T15 the strip's horizontal tracks ran 77 to 84% full on average from
+# x = 40 to 190 um (100% in the hottest gcells) and the gather channel above it 59 to 71%, while
+# the vertical tracks of both stood at a third. The detailed route of T12 and T15 then left 127
+# of its 151 violations in x = 105 to 125 um of the strip, most on M4 and its vias, 47 of them on
+# scan-enable nets that cross that box in 20 to 25 um spans. Through-wires on M4 and M6 in the
+# strip give way to the gather channel here: the strip's M4 and M6 keep back 35% from the west
+# column to the pixel input pins, so that the pins and short nets of the cells below keep their
+# tracks. The strip ends at y = 10.26 um.
+set_global_routing_region_adjustment {16.0 0.0 184.0 10.26} -layer M4 -adjustment 0.35
+set_global_routing_region_adjustment {16.0 0.0 184.0 10.26} -layer M6 -adjustment 0.35
