@@ -472,8 +472,12 @@ is part of the specification.
        read 70.0 to 85.7 ps at FF on the global route (lane 5 84.8 ps;
        13.0 ps after the tree before the pass), and none misses at
        sign-off after extraction. T15's one hold miss at FF is a scan hop
-       (-2.7 ps) that the ECO's swaps left. Open on that endpoint.
-     - ``signoff`` slack of the top (hold at FF).
+       (-2.7 ps) that the ECO's swaps left. Stage 5_5 now puts a delay cell
+       before each endpoint still short of hold at FF and routes its nets
+       again; on T15's route (T15b) one BUFx2 took that hop to +12.1 ps, and
+       sign-off read hold met in every mode and corner (+1.7 ps at FF).
+       Closed at T15b's sign-off; each new route is read again.
+     - ``signoff`` slack of the top (hold at FF); stage 5_5's hold report.
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in
        13 x 10 um next to the last output pins, 86% full, with 107 HB4xp67
@@ -496,7 +500,15 @@ is part of the specification.
        (3,980 of 4,498 after round 7), where the displaced cells went.
        T14 lowers the first placement's density for the whole strip
        (0.78 to 0.70) and puts merge cells left above the strip back into
-       it.
+       it; its route ran a third above T12's and was stopped. T16 keeps
+       T15's placement and holds the strip's M4 and M6 back by 35% at the
+       global route from the west column to the pixel pins, so that
+       through-wires take the gather channel (its west half 68 to 81%
+       full, overflow 0): the detailed route counted 27,810 after round 0
+       and 76 after round 10 (T15: 34,581 and 448), with the box clear
+       from round 3 on; what was left gathered at x = 252 to 272 um under
+       merge stage 2, 14 markers of 74 there on one scan-enable net. Open
+       until a route ends clean.
      - The top's detailed route and ``signoff`` routing and LVS.
    * - P27
      - Found at the top's sign-off (T9): 197 pins over the slew limit at
@@ -517,8 +529,12 @@ is part of the specification.
        slower than T12, so T15 leaves it out. Stage 5_5_resize now steps
        the drivers still over the limit after the Vt swaps one size up on
        the routed database and routes their nets again, guarded by setup
-       at SS and hold at FF (tried up to the router on T14's global route,
-       off by default until a signed-off run has used it). Open.
+       at SS and hold at FF, and hands half the loads of a buffer at its
+       biggest size to a new buffer. On T15's route (T15b) it stepped 11
+       drivers up and split three scan-enable nets: sign-off read 32 pins
+       over the limit at SS (T15: 72), none at TT (33) and 8 at FF (62).
+       The pins left hang on merge-stage flops already SLVT whose step the
+       hold guard at FF refused. Open.
      - ``signoff`` electrical of the top; the ECO's slew report.
    * - P28
      - Found in the repair on the global route (T13): the port budgets
@@ -553,4 +569,16 @@ is part of the specification.
        (-2.7 ps).
      - ``make own-flat-timing``; ``make own-bad-flat-timing-reference``
        (two reference registers for one clock, refused).
-
+   * - P30
+     - Found at the top's sign-off (T15b): one open net, the new net of a
+       split buffer in stage 5_5. Legalization left that buffer in place,
+       and the incremental global route, which routes only the nets that
+       change after it starts, gave the net no guides; the detailed route
+       left it without wires and reported nothing.
+     - serious
+     - Stage 5_5 moves each new or grown cell by a site and back once the
+       incremental route has started, and fails if any net of a changed
+       cell has no wires after the detailed route (commit a315102). Open
+       until a rebuilt database shows it.
+     - ``signoff`` routing, lvs and parasitics of the top; stage 5_5's own
+       check.

@@ -218,3 +218,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 151 router after 15 rounds (sign-off reads 118), 127 of them at the east end of the output pins (T12: 130, 125 there); 13 LVS shorts; 34 deck markers in 6 rules (164 sampled windows)
      - 22,266 cells after the ECO (taps aside)
+   * - T15b
+     - fbc_top, T15's route through stage 5_5: a delay cell for the hold miss, size steps and split buffers for slew
+     - aa79812 (T15's route), b9d0997 (stage 5_5 to sign-off)
+     - sign-off: ``SIGNOFF FAIL fbc_top: 23 passed``; failed: parasitics (one split-buffer net without wires), slack (a pending row with nothing under it); open: routing, drc, lvs, electrical, record
+     - +30.9 (extracted)
+     - 0 (extracted)
+     - +1.7 (FF), +21.3 (SS), extracted; met in every mode and corner
+     - 0
+     - 120 router after stage 5_5's 8 iterations (sign-off reads 124), 116 at the east end of the output pins; 11 LVS shorts and one open; 31 deck markers (164 sampled windows)
+     - 22,270 placed cells (sign-off's count)
