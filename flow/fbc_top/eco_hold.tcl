@@ -8,6 +8,14 @@
 # endpoint to ECO_HOLD_MARGIN. The cells stand unplaced at their endpoint's cell; the slew session
 # (eco_resize.tcl) legalizes them with every other cell locked, checks their setup at SS and has
 # their nets routed again. A miss that no cell of the list mends fails the stage.
+#
+# The session sees no SS timing, so each cell is charged at SS twice the hold it adds at FF
+# (BUFx2: 28 ps at SS for 16 at FF, HB4xp67: 82 for 42; repair.tcl), against the capture cell's
+# worst setup slack at SS from the timing ECO's last SS sessions (ECO_GUARD); a cell that would
+# leave less than ECO_HOLD_SETUP_ROOM is not put in, and the miss is listed as left. In run T16
+# the cells went in unguarded on 51 paths from merge stage 0 into the output stage, and one left
+# 12.7 ps of setup at SS, which the slew session refused. Endpoints that a cell's insertion makes
+# short in turn are taken in further rounds, up to three.
 source flow/common/platform.tcl
 source flow/fbc_top/libs.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
@@ -30,6 +38,29 @@ if {$mode eq "shift"} {
   hold_scan_enables
 }
 set block [ord::get_db_block]
+set room $::env(ECO_HOLD_SETUP_ROOM)
+set cost_at_ss 2.0
+
+# Setup slack at SS by cell, from the timing ECO's last SS sessions
+set guard {}
+foreach path $::env(ECO_GUARD) {
+  set file [open $path]
+  set rows 0
+  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+    set fields [split $line "\t"]
+    set value [lindex $fields 1]
+    if {[llength $fields] != 3 || ($value ne "-" && ![string is double -strict $value])} {
+      error "unreadable line in $path: $line"
+    }
+    if {$value eq "-"} continue
+    set cell [lindex $fields 0]
+    if {![dict exists $guard $cell] || $value < [dict get $guard $cell]} { dict set guard $cell $value }
+    incr rows
+  }
+  close $file
+  if {$rows == 0} { error "no setup slack in $path" }
+}
+puts "[dict size $guard] cells guarded by their setup slack at SS"
 
 # Delay cells in order of delay at FF; BUFx2 gives 16 ps, HB4xp67 42 ps (repair.tcl)
 set cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -46,15 +77,19 @@ foreach inst [$block getInsts] {
 }
 
 set worst_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+set added {}
+set left {}
+for {set round 0} {$round < 3} {incr round} {
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max 0.0] {
-  lappend misses [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]]]
+  set name [get_full_name [get_property $path_end endpoint]]
+  if {[dict exists $left $name]} continue
+  lappend misses [list $name [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]]]
 }
-puts "[llength $misses] hold misses at FF in $mode mode, worst [format %.1f $worst_before] ps"
+puts "round $round: [llength $misses] hold misses at FF in $mode mode, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+if {$misses eq ""} break
 
-set added {}
 foreach miss $misses {
   lassign $miss endpoint_name slack_before startpoint_name
   set pin [get_pins -quiet $endpoint_name]
@@ -62,6 +97,12 @@ foreach miss $misses {
   set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   if {$sink eq "NULL" || ![string match *_ASAP7_75t_* [[$sink getMaster] getName]]} {
     error "hold miss at $endpoint_name, which is no pin of a standard cell of the top"
+  }
+  set setup_ss [expr {[dict exists $guard [$sink getName]] ? [dict get $guard [$sink getName]] : 1e9}]
+  # The smallest cell costs about 28 ps at SS
+  if {$setup_ss - 28.0 < $room} {
+    dict set left $endpoint_name [format "%.1f ps, setup at SS %.1f ps leaves no room for a delay cell" $slack_before $setup_ss]
+    continue
   }
   lassign [$sink getLocation] x y
   set name eco_hold_$serial
@@ -84,15 +125,44 @@ foreach miss $misses {
     } else {
       [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
     }
-    set chosen $cell
     set slack_after [get_property [get_pins $endpoint_name] slack_min]
+    if {$setup_ss - $cost_at_ss * ($slack_after - $slack_before) < $room} {
+      # This cell costs too much setup at SS: the one before it stands, if any
+      if {$chosen eq ""} { error "no delay cell before $endpoint_name" }
+      set index [lsearch -exact $cells $cell]
+      if {$index == 0} break
+      set cell [lindex $cells [expr {$index - 1}]]
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+      set slack_after [get_property [get_pins $endpoint_name] slack_min]
+      set chosen $cell
+      break
+    }
+    set chosen $cell
     if {$slack_after >= $margin} break
+  }
+  if {$setup_ss - $cost_at_ss * ($slack_after - $slack_before) < $room} {
+    # Not even the smallest cell fits: it is taken out again, the endpoint back on its net
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "delay cell $name not found to take out" }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set sink_iterm [$sink findITerm [get_property $pin lib_pin_name]]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || $sink_iterm eq "NULL"} {
+      error "cannot take delay cell $name out again"
+    }
+    $sink_iterm disconnect
+    $sink_iterm connect $input_net
+    odb::dbInst_destroy $inst
+    if {[llength [$output_net getITerms]] == 0} { odb::dbNet_destroy $output_net }
+    dict set left $endpoint_name [format "%.1f ps, setup at SS %.1f ps leaves no room for a delay cell" $slack_before $setup_ss]
+    continue
   }
   if {$slack_after < $margin} {
     error [format "hold at %s stays %.1f ps with %s, short of %s ps" $endpoint_name $slack_after $chosen $margin]
   }
   [$block findInst $name] setPlacementStatus PLACED
   lappend added [list $name $chosen $endpoint_name $startpoint_name $slack_before $slack_after]
+}
 }
 set worst_after [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$worst_after < min(0.0, $worst_before) - 1e-3} {
@@ -109,6 +179,8 @@ foreach entry $added {
   puts $file [format "%s  %s  at %s from %s  %.1f -> %.1f ps" $name $cell $endpoint_name $startpoint_name \
     $slack_before $slack_after]
 }
+puts $file "[dict size $left] misses left, each with too little setup at SS for a delay cell (room $room ps):"
+dict for {endpoint_name why} $left { puts $file "$endpoint_name  $why" }
 close $file
 puts [read [set file [open ${prefix}.txt]]]
 close $file

@@ -11,8 +11,8 @@
 # biggest size (the scan enable's BUFx24 of run T15, 62 to 66 enable pins a net) instead hands the
 # farther half of its loads, by distance from it, to a new buffer of 12 at their centre. Nets left
 # over the limit are listed. The hold session (eco_hold.tcl) leaves its delay cells unplaced in
-# the input database: they are legalized and routed here too, and each must keep ECO_SETUP_ROOM of
-# setup at SS through it.
+# the input database: they are legalized and routed here too, and each must keep
+# ECO_HOLD_SETUP_ROOM of setup at SS through it.
 source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
@@ -235,8 +235,8 @@ foreach inst [$block getInsts] {
 set hold_lines {}
 foreach name $hold_cells {
   set slack [get_property [get_pins $name/Y] slack_max]
-  if {![string is double -strict $slack] || $slack < $::env(ECO_SETUP_ROOM)} {
-    error "delay cell $name leaves $slack ps of setup at SS through it, under $::env(ECO_SETUP_ROOM) ps"
+  if {![string is double -strict $slack] || $slack < $::env(ECO_HOLD_SETUP_ROOM)} {
+    error "delay cell $name leaves $slack ps of setup at SS through it, under $::env(ECO_HOLD_SETUP_ROOM) ps"
   }
   lappend hold_lines [format "%s  %s  setup at SS through it %.1f ps" $name [[[$block findInst $name] getMaster] getName] $slack]
 }

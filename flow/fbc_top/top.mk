@@ -318,21 +318,27 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 # ECO's database on unchanged. Run T15b used it on T15's route: hold met at every corner, slew
 # over the limit at SS fell from 72 to 32 pins.
 TOP_RESIZE_ROUNDS ?= 1
+# A delay cell must leave this much setup at SS through it
+TOP_ECO_HOLD_SETUP_ROOM_PS := 20
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
   $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/shift_enables.tcl constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc \
   $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
-  rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) fill $(TOP_FILL_CELLS)$(strip \
+  rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) \
+  room $(TOP_ECO_HOLD_SETUP_ROOM_PS) fill $(TOP_FILL_CELLS)$(strip \
   )$(if $(filter-out 0,$(TOP_RESIZE_ROUNDS)), threads $(TOP_DR_THREADS))))
 $(TOP_BUILD)/5_5_resize.odb: $(TOP_BUILD)/stamps/5_5_resize
 ifeq ($(TOP_RESIZE_ROUNDS),0)
 	cp $(TOP_BUILD)/5_4_eco.odb $@
 else
 	$(call run_stage,$(TOP_LOGS)/5_5_hold_ff_func.log,env $(TOP_ECO_ENV) ECO_MODE=func \
+	  ECO_HOLD_SETUP_ROOM=$(TOP_ECO_HOLD_SETUP_ROOM_PS) ECO_GUARD="$(TOP_ECO)/after_ss_func.tsv $(TOP_ECO)/after_ss_shift.tsv" \
 	  INPUT_DB=$(TOP_BUILD)/5_4_eco.odb OUTPUT_DB=$(TOP_ECO)/hold_cells_func.odb $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl)
 	$(call run_stage,$(TOP_LOGS)/5_5_hold_ff_shift.log,env $(TOP_ECO_ENV) ECO_MODE=shift \
+	  ECO_HOLD_SETUP_ROOM=$(TOP_ECO_HOLD_SETUP_ROOM_PS) ECO_GUARD="$(TOP_ECO)/after_ss_func.tsv $(TOP_ECO)/after_ss_shift.tsv" \
 	  INPUT_DB=$(TOP_ECO)/hold_cells_func.odb OUTPUT_DB=$(TOP_ECO)/hold_cells.odb $(TOP_OPENROAD) $(TOP_FLOW)/eco_hold.tcl)
-	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) INPUT_DB=$(TOP_ECO)/hold_cells.odb OUTPUT_DB=$@ \
+	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) ECO_HOLD_SETUP_ROOM=$(TOP_ECO_HOLD_SETUP_ROOM_PS) \
+	  INPUT_DB=$(TOP_ECO)/hold_cells.odb OUTPUT_DB=$@ \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
 	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" \
 	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
