@@ -29,6 +29,35 @@ foreach net [$block getNets] {
 }
 puts "non-default rule taken off $ndr_nets nets"
 
+# The clock trunks keep a track free on each side. In run T16 the register tree's trunk down the
+# centre column (clknet_1_1_0_clk_regs, 89 um on M5) was routed between two wires of the input
+# bus for its whole length: 20.0 fF of coupling against 7.5 fF in T15 on the same route, 19 ps
+# more at SS on one buffer, which put half the registers' clock late and gave 173 hold misses at
+# FF between merge stage 0 and the output stage. Every clock net that drives no register and
+# spans more than 10 um (86 nets, about 4,800 um, in T16) gets a rule of double spacing; the
+# leaf nets keep the default.
+create_ndr -name clock_trunk -spacing {M2:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$registers > 0 || [llength $xs] < 2} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {$span <= 10.0} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "double spacing on $trunk_nets clock trunk nets"
+
 # Both routes run on through overflow, and the overflow that is left is itself the result, read
 # before detailed routing starts. After the tree a round takes half a minute to three minutes on
 # one thread: 30 rounds took 31 minutes in run T5 and left 885 (1,900 after 5), 25 minutes in T6.
