@@ -476,7 +476,11 @@ is part of the specification.
        before each endpoint still short of hold at FF and routes its nets
        again; on T15's route (T15b) one BUFx2 took that hop to +12.1 ps, and
        sign-off read hold met in every mode and corner (+1.7 ps at FF).
-       Closed at T15b's sign-off; each new route is read again.
+       T16's route missed again (-15.4 ps at FF, 50 endpoints): a clock
+       trunk routed between two input bus wires for 89 um took 20.0 fF of
+       coupling, and stage 5_5's delay cells would have cost setup at SS
+       there. Clock trunks now get double spacing at the global route and
+       the delay cells a setup guard (run T17). Open on T16's route.
      - ``signoff`` slack of the top (hold at FF); stage 5_5's hold report.
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in
@@ -505,10 +509,11 @@ is part of the specification.
        global route from the west column to the pixel pins, so that
        through-wires take the gather channel (its west half 68 to 81%
        full, overflow 0): the detailed route counted 27,810 after round 0
-       and 76 after round 10 (T15: 34,581 and 448), with the box clear
-       from round 3 on; what was left gathered at x = 252 to 272 um under
-       merge stage 2, 14 markers of 74 there on one scan-enable net. Open
-       until a route ends clean.
+       and 22 after round 14 (T15: 34,581 and 151), with the box clear
+       from round 3 on; sign-off reads 13 violations, 2 LVS shorts and 18
+       DRC markers, all but one on M4 at x = 268.5 um under merge stage
+       2, against VDD and VSS, outside the region adjustment. The box is
+       closed; the route stays open until it ends clean.
      - The top's detailed route and ``signoff`` routing and LVS.
    * - P27
      - Found at the top's sign-off (T9): 197 pins over the slew limit at
@@ -579,6 +584,19 @@ is part of the specification.
      - Stage 5_5 moves each new or grown cell by a site and back once the
        incremental route has started, and fails if any net of a changed
        cell has no wires after the detailed route (commit a315102). Open
-       until a rebuilt database shows it.
+       until a rebuilt database shows it (T16 ran with the stage off).
      - ``signoff`` routing, lvs and parasitics of the top; stage 5_5's own
        check.
+   * - P31
+     - Found by the project's flat timing check (T16): in shift mode at FF
+       it reads +1.2 ps where sign-off reports the -15.4 ps path from
+       ``u_merge_0.out_payload_q[244]_reg`` to
+       ``u_out_stage.skid_data_q[244]_reg/D`` in shift mode as in func
+       mode. Both read the shift SDC with ``scan_en`` held at 1; the scan
+       flops' D-pin hold checks carry conditions on SE, with one
+       unconditioned check besides.
+     - minor
+     - Open: the cause has not been found. The check fails T16 on func
+       mode anyway; in shift mode it is not taken as agreeing with
+       sign-off on D-pin hold.
+     - ``make own-flat-timing`` against ``signoff`` slack in shift mode.

@@ -147,7 +147,129 @@ round 10; T16's stayed (69 of 76 after round 10, on M2, M3 and M4, 14 of
 74 in x = 240 to 290 um on the scan-enable net ``net1951``). The region
 adjustment ends at the pixel pins (x = 184 um) and does not cover that
 zone, whose horizontal tracks the global route loads to 84%, as it did the
-box in T15. The route was still running when this record was written.
+box in T15. The route ended after round 14 with 22 violations (round 13: 55), in
+9,019 s: 20 at x = 268 um of the strip, one on M6 beside lane 4's
+obstruction at (16.43, 154.96), as in every run since T8, and one more.
+
+    round      10       11       12       13       14
+    T15        448      341      297      234      151
+    T16        76       59       55       55       22
+
+Extraction, timing ECO and sign-off of T16
+------------------------------------------
+
+The timing ECO read T16's routed top quite unlike T15's (extracted, as
+the ECO reads it)::
+
+                                        T15 before / after   T16 before / after
+    setup, SS, func (ps)                -4.8 (21) / +26.1    +4.7 / +9.4
+    hold, SS (ps)                       +21.3 / +21.3        +6.4 / +12.9
+    hold, FF, func and shift (ps)       -6.0 (7) / -2.7 (1)  -23.4 (173) / -15.4 (51)
+    slew over 320 ps at SS              206 / 72 pins        119 / 22 pins
+    port registers from the mean, SS    -34.1 / +17.7 ps     -22.8 / +41.1 ps
+
+It made 349 hold swaps at FF (LVT to RVT), one setup swap and 67 slew
+swaps. Nearly all of the hold misses run from merge stage 0's output
+register into the output stage's skid register (``u_merge_0.out_payload_q``
+to ``u_out_stage.skid_data_q``, about 60 ps of data path), whose clock
+arrives 76 ps after the launch clock at FF (capture at 393.1 ps, launch at
+317.1 ps; in T15 that capture clock arrived at 380.7 ps). Along the capture clock's path the one buffer that differs is
+``clkbuf_1_1_1_clk_regs``, 53.7 ps at FF against 34.8 in T15: the net it
+is driven by, ``clknet_1_1_0_clk_regs``, runs 88.9 um on M5 down the centre
+column in both runs, but in T16 the router put it between two wires of the
+input bus (``lane_in_data[230]`` and ``lane_in_data[80]``) for its whole
+length, 20.0 fF of coupling in the extraction against 7.5 fF in T15, and
+its wire capacitance doubled (22.5 against 11.4 fF). Half of the top's
+register tree hangs below that buffer.
+
+Stage 5_5 (commit a315102) stopped on T16's ECO database: its hold session
+put 51 delay cells on those paths, and the slew session found one
+(``eco_hold_13``, before ``u_out_stage.out_data_q[227]_reg/D``) leaving
+12.7 ps of setup at SS through it, under the 50 ps it asked, and stopped
+as written. T16's final database was therefore made with the stage off,
+``make TOP_DR_END_ITER=14 TOP_ROUTE_REPAIR_ROUNDS=0 TOP_RESIZE_ROUNDS=0
+top-gds``, and signed off (``signoff run signoff/fbc_top.toml -j 6``, run
+from a second checkout of the same commit beside the first, 2,331 s for
+its DRC)::
+
+    SIGNOFF OPEN fbc_top (not signed off): 23 passed; open: routing, drc,
+    lvs, slack, electrical, record; the lock check found no locked limits
+    beside that checkout to compare and was not applicable (it passed from
+    the main checkout in T15b, on the same committed limits)
+
+    routing       sign-off reads 13 violations (router: 22): 12 on M4 at
+                  x = 268.4 to 268.6 um, y = 3.8 to 7.6 um, against VDD and
+                  VSS, and the M6 marker beside lane 4's obstruction
+    lvs           2 shorts, both there (T15: 13, T15b: 11 and an open)
+    slack         setup met; hold at FF -15.4 ps in both modes, 50
+                  endpoints (TNS -206.6 ps), on the paths above
+    electrical    slew: 21 pins at SS (worst 373 ps at _16355_/C2), none
+                  at TT or FF
+    parasitics    pass
+    drc           18 markers, all at x = 268.4 to 268.5 um, y = 3.8 to
+                  7.6 um: M4.AUX.3 8, M4.S.1 10 (T15: 34 in 6 rules,
+                  T15b: 31)
+    ir            1.163% VDD, 1.636% VSS (at most 2.1%)
+    clocks        pass; port registers 40.7 ps from the mean at SS
+                  (at most 47.15)
+    power         160.54 mW at TT
+
+Against T15b, T16 takes the routing from 124 violations to 13, the LVS
+shorts from 11 to 2 and the DRC markers from 31 to 18, and moves what is
+left from the east end of the output pins to one place under merge stage
+2, beside the supply at x = 268.5 um. It loses hold at FF to the coupling
+on the clock trunk, which stage 5_5 could not mend within the setup at SS
+of those paths.
+
+Own checks on T16
+-----------------
+
+``make own-checks`` on T16's final database and sign-off: 8 passed, 1
+failed::
+
+    four-state, scan shift        pass (172 of 172 top chains, 20 of 20 lane chains)
+    Vt share                      lane 4.0%, top 7.3% (1,618 of 22,284 cells SLVT)
+    power ratio                   lane 1.431, top 1.475 (160.561 over 108.820 mW)
+    drop at 1.25 x virus power    top 1.457% VDD, 1.360% VSS; lanes and top
+                                  added 1.343% and 1.400% (target 3%)
+    flat timing                   FAIL: func FF hold -15.4 ps (sign-off's
+                                  miss); func SS setup +9.4, hold +12.9;
+                                  shift SS hold +26.7; shift FF hold +1.2 ps
+
+In shift mode at FF flat timing reads +1.2 ps, where sign-off reports the
+same -15.4 ps path from ``u_merge_0.out_payload_q[244]_reg`` to
+``u_out_stage.skid_data_q[244]_reg/D`` in shift mode as in func mode. Both
+read the shift SDC with ``scan_en`` held at 1, and the D-pin hold checks of
+the scan flops carry conditions on SE in the kit's Liberty, with one
+unconditioned check besides; why the two tools treat that check
+differently under the constant has not been found. The check's verdict
+does not depend on it here (func mode fails it), but flat timing in shift
+mode cannot be taken as agreeing with sign-off on D-pin hold until it is.
+
+What T17 changes
+----------------
+
+Two flow changes follow from T16, both committed before its run:
+
+- The clock trunks get a rule of double spacing at the global route
+  (commit 1fba95b): every clock net that drives no register and spans
+  more than 10 um, 79 nets on T16's tree. On T16's repaired tree the
+  global route read overflow 0 and setup after the repair -18.1 ps at SS
+  (TNS -423.2 ps; T16 -13.4 ps, TNS -197.5 ps), hold at FF +10.0 ps, and
+  the gather channel at the box's west edge 363 of 523 tracks (69%).
+- Stage 5_5's delay cells are guarded by setup at SS (commit 05ddb45):
+  each is charged at SS twice the hold it adds at FF against the capture
+  cell's setup from the timing ECO, and must leave 20 ps; misses without
+  that room are listed. Run alone on T16's ECO database the guarded hold
+  session put 49 cells and listed 6 misses (-0.1 to -1.3 ps, on
+  ``u_out_stage.out_data_q`` D pins with 43 to 48 ps of setup).
+
+Run T17 is T16 with both, started from T16's ``4_2_repair.odb`` with
+``make TOP_DR_END_ITER=14 TOP_ROUTE_REPAIR_ROUNDS=0 top-gds``. Its
+detailed route counted 31,335 violations after round 0 (T16: 27,810; T15:
+34,581) and was still running when this record was written; it has no
+figures here yet.
+
 
 Own checks on T15b
 ------------------

@@ -228,3 +228,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 120 router after stage 5_5's 8 iterations (sign-off reads 124), 116 at the east end of the output pins; 11 LVS shorts and one open; 31 deck markers (164 sampled windows)
      - 22,270 placed cells (sign-off's count)
+   * - T16
+     - fbc_top, T15's placement and tree; the strip's M4 and M6 held back 35% at the global route west of the pixel pins; stage 5_5 off
+     - 59696cd
+     - sign-off: ``SIGNOFF OPEN fbc_top: 23 passed``; open: routing, drc, lvs, slack, electrical, record
+     - +9.4 (extracted, after the ECO; -13.4 on the global route's parasitics)
+     - 0 (extracted, after the ECO; -197.5 on the global route's parasitics)
+     - -15.4 (FF, 50 endpoints, a clock trunk coupled to the input bus), +12.9 (SS), extracted after the ECO
+     - 0
+     - 22 router after 14 rounds (sign-off reads 13), all but one at x = 268.5 um under merge stage 2, none in T15's box; 2 LVS shorts; 18 deck markers in 2 rules (164 sampled windows)
+     - 22,284 placed cells (sign-off's count)
