@@ -214,6 +214,15 @@ its DRC)::
                   (at most 47.15)
     power         160.54 mW at TT
 
+What stands at x = 268.4 to 268.7 um there (T16's final database): a pair
+of M5 supply straps, VSS at 268.39 to 268.51 um and VDD at 268.58 to 268.70
+um, under an M9 VDD strap of a bump (268.1 to 272.1 um), each with a via
+ladder down to the M2 rails in every row of the strip (0.54 um apart), and
+a VDD M3 stripe beside them, so that M4 is cut there in every row. The
+markers are the M4 wires that cross that ladder under merge stage 2, where
+the global route loads the strip's horizontal tracks to 84% and the region
+adjustment of commit 59696cd (x = 16 to 184 um) does not reach.
+
 Against T15b, T16 takes the routing from 124 violations to 13, the LVS
 shorts from 11 to 2 and the DRC markers from 31 to 18, and moves what is
 left from the east end of the output pins to one place under merge stage
