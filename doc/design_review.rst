@@ -589,14 +589,19 @@ is part of the specification.
        check.
    * - P31
      - Found by the project's flat timing check (T16): in shift mode at FF
-       it reads +1.2 ps where sign-off reports the -15.4 ps path from
+       it read +1.2 ps where sign-off reports the -15.4 ps path from
        ``u_merge_0.out_payload_q[244]_reg`` to
        ``u_out_stage.skid_data_q[244]_reg/D`` in shift mode as in func
        mode. Both read the shift SDC with ``scan_en`` held at 1; the scan
        flops' D-pin hold checks carry conditions on SE, with one
        unconditioned check besides.
      - minor
-     - Open: the cause has not been found. The check fails T16 on func
-       mode anyway; in shift mode it is not taken as agreeing with
-       sign-off on D-pin hold.
-     - ``make own-flat-timing`` against ``signoff`` slack in shift mode.
+     - The launching register sits behind a clock gate, and OpenSTA
+       passes no clock through a clock gate whose test enable is held at
+       1, so with ``scan_en`` held at the port every register behind a
+       gate went untimed in flat timing's shift mode. Flat timing now
+       holds the scan flops' own enables (53,662 pins) and leaves the
+       gates' enables free, as the flow's shift sessions do; on T16 all
+       eight of its figures equal sign-off's. Closed.
+     - ``make own-flat-timing`` against ``signoff`` slack in shift mode
+       (T16).

@@ -244,16 +244,27 @@ failed::
     flat timing                   FAIL: func FF hold -15.4 ps (sign-off's
                                   miss); func SS setup +9.4, hold +12.9;
                                   shift SS hold +26.7; shift FF hold +1.2 ps
+                                  (shift figures before the fix below)
 
-In shift mode at FF flat timing reads +1.2 ps, where sign-off reports the
-same -15.4 ps path from ``u_merge_0.out_payload_q[244]_reg`` to
-``u_out_stage.skid_data_q[244]_reg/D`` in shift mode as in func mode. Both
-read the shift SDC with ``scan_en`` held at 1, and the D-pin hold checks of
-the scan flops carry conditions on SE in the kit's Liberty, with one
-unconditioned check besides; why the two tools treat that check
-differently under the constant has not been found. The check's verdict
-does not depend on it here (func mode fails it), but flat timing in shift
-mode cannot be taken as agreeing with sign-off on D-pin hold until it is.
+In shift mode at FF flat timing first read +1.2 ps, where sign-off reports
+the same -15.4 ps path from ``u_merge_0.out_payload_q[244]_reg`` to
+``u_out_stage.skid_data_q[244]_reg/D`` in shift mode as in func mode. The
+launching register sits behind a clock gate, and OpenSTA passes no clock
+edge through a clock gate whose test enable is held at 1: with ``scan_en``
+held at the port, every register behind a gate went untimed in flat timing
+in shift mode, while sign-off times them. Flat timing now puts the constant
+on the scan flops' own enables (53,662 pins, the lanes' included) and
+leaves the gates' enables free, as the flow's shift sessions do; run again
+on T16 it reads::
+
+    func SS    setup +9.4, hold +12.9 ps       (sign-off: +9.4, +12.9)
+    func FF    setup +264.3, hold -15.4 ps     (sign-off: +264.3, -15.4)
+    shift SS   setup +878.9, hold +12.9 ps     (sign-off: +878.9, +12.9)
+    shift FF   setup +909.1, hold -15.4 ps     (sign-off: +909.1, -15.4)
+
+and hold inside each lane copy +7.7 ps at FF in both modes. The shift-mode
+figures of earlier runs (T15b: hold +29.9 ps at SS) left those registers
+out.
 
 What T17 changes
 ----------------

@@ -90,6 +90,22 @@ if {[info exists ::env(FLAT_CORNER)]} {
   }
   set ::clock_tree_built 1
   read_sdc [budget_sdc $mode $corner]
+  # OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with
+  # scan_en held at the port every register behind a gate would go untimed in shift mode, where
+  # sign-off times them (run T16: +1.2 ps here against sign-off's -15.4 ps from merge stage 0).
+  # As in the flow's shift sessions, the constant goes on the scan flops' own enables, of the top
+  # and of every lane copy, and the gates' enables are left free.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set enables [get_pins -hierarchical -quiet -filter "lib_pin_name == SE" *]
+    set scan_enables {}
+    foreach pin $enables {
+      if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend scan_enables $pin }
+    }
+    if {$scan_enables eq ""} { error "no scan flop enables found" }
+    set_case_analysis 1 $scan_enables
+    puts "SHIFT_ENABLES [llength $scan_enables]"
+  }
 
   # Drivers that drive nothing (the tree's dummy loads, unread inputs) have no parasitics to
   # annotate and are counted apart.

@@ -71,7 +71,7 @@ on the global route (+4.0 ps), but its detailed route ran a third above
 T12's violations, spread along the whole strip, and was stopped in its
 third round; see `runs/T14_top_strip_density.rst`. Run T15 is T12's flow
 with the lanes' resets held to 70 ps at FF, routed to its database and
-signed off; see `runs/T15_top_lane_resets.rst`. The RTL is frozen at
+taken through sign-off; see `runs/T15_top_lane_resets.rst`. The RTL is frozen at
 commit 93fb886, with the outline and pin order in `doc/outline.rst`.
 Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 
@@ -152,8 +152,8 @@ had been open in T6:
   strip), where T12 to T15 left 125 to 151 routing violations: T16 leaves
   none there (below).
 - The lane's hold margin in flat timing: hold inside each lane copy reads
-  +7.7 ps at FF in func mode and +9.3 ps in shift mode (T15 and T15b),
-  against +3.1 ps for the lane alone, on a path from its scan input port;
+  +7.7 ps at FF in both modes (T15, T15b, T16), against +3.1 ps for the
+  lane alone, on a path from its scan input port;
   no lane path comes out worse in flat timing than alone, so the lane was
   not rebuilt for margin.
 
@@ -214,11 +214,12 @@ Open, with their rows in `signoff/pending`:
   levels (top 7.3%), both power ratios (lane 1.431, top 1.475 with each
   lane at its own run of the workload) and the drop checks at both levels
   pass (top at 1.25 times virus power 1.457% on VDD and 1.360% on VSS;
-  lanes and top added 1.343% and 1.400% against 3%). In shift mode at FF
-  flat timing reads +1.2 ps where sign-off reports the same D-pin path at
-  -15.4 ps in shift mode too; the cause of that difference has not been
-  found. On T15b flat timing met setup and hold in both modes and failed
-  only on the open net's missing parasitics.
+  lanes and top added 1.343% and 1.400% against 3%). Flat timing now
+  equals sign-off in all eight figures of T16 (setup and hold at SS and FF
+  in both modes): in shift mode it holds the scan flops' own enables at 1
+  instead of the port, since OpenSTA passes no clock through a clock gate
+  whose test enable is held, which had left the registers behind the gates
+  untimed (P31).
 
 ## Building and testing
 
