@@ -2,6 +2,7 @@
 source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
+source flow/fbc_top/eco_common.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
 set corner $::env(ECO_CORNER)
 set mode $::env(ECO_MODE)
@@ -80,10 +81,11 @@ proc vt_of {master_name} {
 # Worst slack of a cell's data pins, in ps
 # A register's clock pin is left out: in shift mode it reads about -5.9 ns at
 # SS with no path through it.
-proc cell_slack {cell} {
+proc cell_slack {cell {direction any}} {
   set worst 1e30
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} continue
+    if {$direction ne "any" && [get_property $pin direction] ne $direction} continue
     set slack [get_property $pin slack_$::check]
     if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
   }
@@ -133,17 +135,21 @@ proc report_figures {prefix stage} {
 
 # Slack file for the other corner
 # A session fills its own column, setup at SS or hold at FF, and leaves the
-# other as a dash.
+# other as a dash. Hold at FF is also written over the cell's output pins alone
+# (hold_ff_out_ps): a size step in stage 5_5 moves only its outputs' arrival,
+# while a register's own data pins carry the hold of the paths it captures.
 proc write_slacks {path} {
   set file [open $path.partial w]
-  puts $file "cell\tsetup_ss_ps\thold_ff_ps"
+  puts $file "cell\tsetup_ss_ps\thold_ff_ps\thold_ff_out_ps"
   foreach cell [get_cells *] {
     if {![standard_cell [get_property $cell ref_name]]} continue
     set slack [cell_slack $cell]
     if {$slack > 1e29} continue
     set value [format %.1f $slack]
+    set out [cell_slack $cell output]
+    set out [expr {$out > 1e29 ? "-" : [format %.1f $out]}]
     set name [[sta::sta_to_db_inst $cell] getName]
-    puts $file [join [list $name {*}[expr {$::check eq "max" ? [list $value -] : [list - $value]}]] "\t"]
+    puts $file [join [list $name {*}[expr {$::check eq "max" ? [list $value - -] : [list - $value $out]}]] "\t"]
   }
   close $file
   file rename -force $path.partial $path
@@ -157,26 +163,9 @@ if {![info exists ::env(OUTPUT_DB)]} {
 }
 
 # Guard slacks from the other corner
-set guard {}
-set other [expr {$check eq "max" ? 2 : 1}]
-foreach path $::env(ECO_GUARD) {
-  set file [open $path]
-  set rows 0
-  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
-    set fields [split $line "\t"]
-    set value [lindex $fields $other]
-    if {[llength $fields] != 3 || ($value ne "-" && ![string is double -strict $value])} {
-      error "unreadable line in $path: $line"
-    }
-    if {$value eq "-"} continue
-    set cell [lindex $fields 0]
-    if {![dict exists $guard $cell] || $value < [dict get $guard $cell]} { dict set guard $cell $value }
-    incr rows
-  }
-  close $file
-  if {$rows == 0} { error "no [lindex {- setup hold} $other] slack in $path" }
-}
-puts "[dict size $guard] cells guarded by their [lindex {- setup hold} $other] slack at [expr {$check eq "max" ? "FF" : "SS"}]"
+set other [expr {$check eq "max" ? "hold_ff_ps" : "setup_ss_ps"}]
+set guard [read_guard $::env(ECO_GUARD) $other]
+puts "[dict size $guard] cells guarded by their [lindex [split $other _] 0] slack at [expr {$check eq "max" ? "FF" : "SS"}]"
 
 # Vt steps
 # The flavours share footprint and pins, so the routed wires stay as they

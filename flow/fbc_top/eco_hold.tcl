@@ -18,6 +18,7 @@
 # short in turn are taken in further rounds, up to three.
 source flow/common/platform.tcl
 source flow/fbc_top/libs.tcl
+source flow/fbc_top/eco_common.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
 set mode $::env(ECO_MODE)
 if {$mode ni {func shift}} { error "ECO_MODE must be func or shift, not $mode" }
@@ -42,24 +43,7 @@ set room $::env(ECO_HOLD_SETUP_ROOM)
 set cost_at_ss 2.0
 
 # Setup slack at SS by cell, from the timing ECO's last SS sessions
-set guard {}
-foreach path $::env(ECO_GUARD) {
-  set file [open $path]
-  set rows 0
-  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
-    set fields [split $line "\t"]
-    set value [lindex $fields 1]
-    if {[llength $fields] != 3 || ($value ne "-" && ![string is double -strict $value])} {
-      error "unreadable line in $path: $line"
-    }
-    if {$value eq "-"} continue
-    set cell [lindex $fields 0]
-    if {![dict exists $guard $cell] || $value < [dict get $guard $cell]} { dict set guard $cell $value }
-    incr rows
-  }
-  close $file
-  if {$rows == 0} { error "no setup slack in $path" }
-}
+set guard [read_guard $::env(ECO_GUARD) setup_ss_ps]
 puts "[dict size $guard] cells guarded by their setup slack at SS"
 
 # Delay cells in order of delay at FF; BUFx2 gives 16 ps, HB4xp67 42 ps (repair.tcl)

@@ -12,10 +12,12 @@
 # farther half of its loads, by distance from it, to a new buffer of 12 at their centre. Nets left
 # over the limit are listed. The hold session (eco_hold.tcl) leaves its delay cells unplaced in
 # the input database: they are legalized and routed here too, and each must keep
-# ECO_HOLD_SETUP_ROOM of setup at SS through it.
+# ECO_HOLD_SETUP_ROOM of setup at SS through it. The nets that the main route's last markers name
+# (ROUTE_DRC) are routed again in the same router run, a clock trunk among them at plain spacing.
 source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
+source flow/fbc_top/eco_common.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
 foreach name {INPUT_DB SPEF} {
   if {![file isfile $::env($name)]} { error "no $name file $::env($name)" }
@@ -38,25 +40,11 @@ set threshold $::env(ECO_SLEW_HOLD_GUARD)
 set cost_at_ff [expr {1.0 / 3.0}]
 set block [ord::get_db_block]
 
-# Hold slack at FF by cell, from the timing ECO's last FF sessions
-set guard {}
-foreach path $::env(ECO_GUARD) {
-  set file [open $path]
-  set rows 0
-  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
-    set fields [split $line "\t"]
-    set value [lindex $fields 2]
-    if {[llength $fields] != 3 || ($value ne "-" && ![string is double -strict $value])} {
-      error "unreadable line in $path: $line"
-    }
-    if {$value eq "-"} continue
-    set cell [lindex $fields 0]
-    if {![dict exists $guard $cell] || $value < [dict get $guard $cell]} { dict set guard $cell $value }
-    incr rows
-  }
-  close $file
-  if {$rows == 0} { error "no hold slack in $path" }
-}
+# Hold slack at FF by cell over its output pins alone, from the timing ECO's last FF sessions: a
+# size step moves only its outputs' arrival. Run T17 took each cell's worst pin, and refused eight
+# merge-stage flops on the hold of their own D and SI pins (11.5 to 24.8 ps) while the paths that
+# they launch held 27 to 66 ps; they left 20 pins over the limit.
+set guard [read_guard $::env(ECO_GUARD) hold_ff_out_ps]
 puts "[dict size $guard] cells guarded by their hold slack at FF"
 
 # One size up within a family, with the Vt kept
@@ -242,9 +230,17 @@ foreach name $hold_cells {
 }
 set after_estimate [slew_violators $limit_ps]
 
+# Nets that the main route left in violation (its last marker report): their wires go, so that
+# the ECO's router takes them afresh, and a clock trunk among them loses its double spacing. In run
+# T17 the one violation left after round 14, and after this stage's router too, was the trunk
+# clknet_0__11376_ (27 um on M4 along the strip) shorted to VDD where it crosses the via ladder of
+# an M5 supply pair at x = 268.6 um: at twice the spacing it finds no M4 track between the pads.
+lassign [marker_nets $::env(ROUTE_DRC)] markers violating
+puts "$markers markers in $::env(ROUTE_DRC), on [llength $violating] signal nets: $violating"
+
 # Legal places for the grown cells, every other cell locked
 set changed [concat [dict keys $steps] [dict keys $splits] $hold_cells]
-if {$changed ne ""} {
+if {$changed ne "" || $violating ne ""} {
   remove_fillers
   global_route -start_incremental
   set statuses {}
@@ -299,6 +295,23 @@ if {$changed ne ""} {
     }
     puts "$pin_name had no access point: its net [[$iterm getNet] getName] is routed again"
   }
+  set released {}
+  foreach name $violating {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "marker net $name is not in the database" }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      $net setNonDefaultRule NULL
+      lappend released $name
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "[llength $violating] nets of the main route's markers routed again, [llength $released] of them\
+    clock trunks without their double spacing: $released"
   puts "[dict size $steps] cells one size up, [dict size $splits] split buffers, [llength $hold_cells] delay cells;\
     $moved of them moved by legalization, $destroyed nets routed again"
   global_route -end_incremental
@@ -313,6 +326,9 @@ if {$changed ne ""} {
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
       if {[$net getWire] eq "NULL"} { error "net [$net getName] of $name has no wires after the detailed route" }
     }
+  }
+  foreach name $violating {
+    if {[[$block findNet $name] getWire] eq "NULL"} { error "marker net $name has no wires after the detailed route" }
   }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
@@ -337,6 +353,8 @@ dict for {name split} $splits {
 }
 puts $file "[llength $hold_cells] delay cells from the hold session"
 foreach line $hold_lines { puts $file $line }
+puts $file "[llength $violating] nets of the main route's $markers markers routed again: $violating"
+if {$violating ne ""} { puts $file "clock trunks among them without their double spacing: $released" }
 puts $file "pins left over the limit (estimate):"
 foreach entry $after_estimate {
   set inst [driver_of [lindex $entry 0]]

@@ -12,6 +12,7 @@
 source flow/common/platform.tcl
 source flow/common/timing.tcl
 source flow/fbc_top/libs.tcl
+source flow/fbc_top/eco_common.tcl
 set ::env(BUILD_DIR) $::env(TOP_BUILD)
 set corner $::env(ECO_CORNER)
 if {$corner ni {ss ff}} { error "ECO_CORNER must be ss or ff, not $corner" }
@@ -39,24 +40,7 @@ set threshold $::env(ECO_SLEW_HOLD_GUARD)
 set cost_at_ff [expr {1.0 / 3.0}]
 
 # Hold slack at FF by cell, from the hold sessions' slack files
-set guard {}
-foreach path $::env(ECO_GUARD) {
-  set file [open $path]
-  set rows 0
-  foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
-    set fields [split $line "\t"]
-    set value [lindex $fields 2]
-    if {[llength $fields] != 3 || ($value ne "-" && ![string is double -strict $value])} {
-      error "unreadable line in $path: $line"
-    }
-    if {$value eq "-"} continue
-    set cell [lindex $fields 0]
-    if {![dict exists $guard $cell] || $value < [dict get $guard $cell]} { dict set guard $cell $value }
-    incr rows
-  }
-  close $file
-  if {$rows == 0} { error "no hold slack in $path" }
-}
+set guard [read_guard $::env(ECO_GUARD) hold_ff_ps]
 puts "[dict size $guard] cells guarded by their hold slack at FF"
 
 proc standard_cell {master_name} {

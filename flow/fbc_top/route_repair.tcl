@@ -8,25 +8,7 @@ set reports $::env(TOP_REPORTS)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Nets named by the markers
-# A marker's sources are the nets and obstructions it touches. The supply nets stay as they are:
-# their wires are the grid, which every marker beside a strap also names.
-proc marker_nets {report} {
-  if {![file isfile $report]} { error "no marker report $report" }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set nets {}
-  set markers 0
-  foreach line [split $text "\n"] {
-    if {[string match "violation type:*" $line]} { incr markers }
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} { dict set nets $name 1 }
-    }
-  }
-  return [list $markers [dict keys $nets]]
-}
+source flow/fbc_top/eco_common.tcl
 
 lassign [marker_nets $::env(INPUT_DRC)] markers names
 puts "$markers markers in $::env(INPUT_DRC), [llength $names] signal nets named"
@@ -65,13 +47,17 @@ set rounds $::env(ROUTE_REPAIR_ROUNDS)
 # Each round's router stops after its iterations 0 to 7: the box that the main route left full is
 # searched again in every iteration, 10 to 20 minutes each in run T15, however few the markers.
 set bound {-droute_end_iter 7}
+set last $::env(INPUT_DRC)
 for {set round 1} {$round <= $rounds && [llength $names] > 0} {incr round} {
   set destroyed [route_again $names]
   set drc $reports/5_2_route_repair_$round.rpt
   detailed_route -output_drc $drc -verbose 1 {*}$bound
   lassign [marker_nets $drc] markers names
+  set last $drc
   puts "route repair round $round: $destroyed nets routed again, $markers markers left on [llength $names] nets"
 }
+# The markers that the route hands on, read by stage 5_5
+file copy -force $last $reports/5_2_route_repair_drc.rpt
 check_antennas -report_file $reports/5_2_route_repair_antennas.rpt
 
 write_stage_db $::env(OUTPUT_DB)

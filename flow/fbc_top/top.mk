@@ -219,9 +219,9 @@ TOP_ROUTE_REPAIR_ROUNDS ?= 3
 TOP_ROUTE_REPAIR_RETRIES ?= 6
 top-route-repair: $(TOP_BUILD)/5_2_route_repair.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_route_repair,$(TOP_BUILD)/5_2_detail_route.odb \
-  $(TOP_REPORTS)/5_2_detail_route_drc.rpt $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/route_repair.sh $(TOP_TIMING_FILES) \
+  $(TOP_REPORTS)/5_2_detail_route_drc.rpt $(TOP_FLOW)/route_repair.tcl $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/route_repair.sh $(TOP_TIMING_FILES) \
   $(TOP_TCL), rounds $(TOP_ROUTE_REPAIR_ROUNDS) retries $(TOP_ROUTE_REPAIR_RETRIES) threads $(TOP_DR_THREADS)))
-$(TOP_BUILD)/5_2_route_repair.odb: $(TOP_BUILD)/stamps/5_2_route_repair
+$(TOP_BUILD)/5_2_route_repair.odb $(TOP_REPORTS)/5_2_route_repair_drc.rpt &: $(TOP_BUILD)/stamps/5_2_route_repair
 	$(call run_stage,$(TOP_LOGS)/5_2_route_repair.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/5_2_detail_route.odb \
 	  INPUT_DRC=$(TOP_REPORTS)/5_2_detail_route_drc.rpt ROUTE_REPAIR_ROUNDS=$(TOP_ROUTE_REPAIR_ROUNDS) OUTPUT_DB=$@ \
 	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/route_repair.tcl)
@@ -276,7 +276,7 @@ $(call run_stage,$(TOP_LOGS)/5_4_eco_$(4)_$(1)_$(2).log,env $(TOP_ECO_ENV) ECO_C
 endef
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_4_eco,$(TOP_BUILD)/5_2_route_repair.odb \
-  $(TOP_BUILD)/5_3_extract.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_skew.tcl $(TOP_FLOW)/eco_slew.tcl \
+  $(TOP_BUILD)/5_3_extract.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_skew.tcl $(TOP_FLOW)/eco_slew.tcl $(TOP_FLOW)/eco_common.tcl \
   $(TOP_FLOW)/shift_enables.tcl \
   constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc $(TOP_CORNER_FILES) $(TOP_TCL), \
   $(TOP_ECO_SETTINGS) fill $(TOP_FILL_CELLS)))
@@ -322,7 +322,7 @@ TOP_RESIZE_ROUNDS ?= 1
 TOP_ECO_HOLD_SETUP_ROOM_PS := 20
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
-  $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/shift_enables.tcl constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc \
+  $(TOP_REPORTS)/5_2_route_repair_drc.rpt $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/shift_enables.tcl constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc \
   $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
   rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) \
   room $(TOP_ECO_HOLD_SETUP_ROOM_PS) fill $(TOP_FILL_CELLS)$(strip \
@@ -340,7 +340,7 @@ else
 	$(call run_stage,$(TOP_LOGS)/5_5_resize.log,env $(TOP_ECO_ENV) ECO_HOLD_SETUP_ROOM=$(TOP_ECO_HOLD_SETUP_ROOM_PS) \
 	  INPUT_DB=$(TOP_ECO)/hold_cells.odb OUTPUT_DB=$@ \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
-	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" \
+	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" ROUTE_DRC=$(TOP_REPORTS)/5_2_route_repair_drc.rpt \
 	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
 endif
 
