@@ -480,7 +480,12 @@ is part of the specification.
        trunk routed between two input bus wires for 89 um took 20.0 fF of
        coupling, and stage 5_5's delay cells would have cost setup at SS
        there. Clock trunks now get double spacing at the global route and
-       the delay cells a setup guard (run T17). Open on T16's route.
+       the delay cells a setup guard. On T17's route that trunk read 11.9
+       fF (T15: 11.4), the timing ECO found no hold miss at FF before its
+       swaps (T16: 173 endpoints), stage 5_5 needed no delay cell, and
+       sign-off read hold met in every mode and corner (+4.2 ps at FF,
+       +14.1 ps at TT, +18.0 ps at SS). Closed on T17's route; each later
+       run's sign-off checks it again.
      - ``signoff`` slack of the top (hold at FF); stage 5_5's hold report.
    * - P26
      - Found in the top's detailed route (T9): 93 of 101 markers lie in
@@ -512,8 +517,16 @@ is part of the specification.
        and 22 after round 14 (T15: 34,581 and 151), with the box clear
        from round 3 on; sign-off reads 13 violations, 2 LVS shorts and 18
        DRC markers, all but one on M4 at x = 268.5 um under merge stage
-       2, against VDD and VSS, outside the region adjustment. The box is
-       closed; the route stays open until it ends clean.
+       2, against VDD and VSS, outside the region adjustment. T17 (clock
+       trunks at double spacing) ended at one violation after round 13
+       and 14 and after stage 5_5's router: the trunk
+       ``clknet_0__11376_`` shorted to VDD on M4 at (268.64, 5.14) um,
+       where the M5 supply pair's via ladder puts an M4 pad in every row
+       and a double-spaced wire finds no track between them; sign-off
+       reads that one short, 1 LVS short and 2 DRC markers on it. Stage
+       5_5 now routes the route's marker nets again, a trunk among them at
+       plain spacing (commit 8b9770c). The box is closed; the route stays
+       open until it ends clean.
      - The top's detailed route and ``signoff`` routing and LVS.
    * - P27
      - Found at the top's sign-off (T9): 197 pins over the slew limit at
@@ -539,7 +552,8 @@ is part of the specification.
        drivers up and split three scan-enable nets: sign-off read 32 pins
        over the limit at SS (T15: 72), none at TT (33) and 8 at FF (62).
        The pins left hang on merge-stage flops already SLVT whose step the
-       hold guard at FF refused. Open.
+       hold guard at FF refused. T17 read 20 pins at SS, none at TT or FF,
+       on eight such flops (P32). Open.
      - ``signoff`` electrical of the top; the ECO's slew report.
    * - P28
      - Found in the repair on the global route (T13): the port budgets
@@ -583,8 +597,11 @@ is part of the specification.
      - serious
      - Stage 5_5 moves each new or grown cell by a site and back once the
        incremental route has started, and fails if any net of a changed
-       cell has no wires after the detailed route (commit a315102). Open
-       until a rebuilt database shows it (T16 ran with the stage off).
+       cell has no wires after the detailed route (commit a315102). On
+       T17 the stage stepped seven cells up, three of which legalization
+       moved, and routed their 24 nets again: its own check passed, and
+       sign-off read 0 of 25,131 signal nets open and no LVS open.
+       Closed.
      - ``signoff`` routing, lvs and parasitics of the top; stage 5_5's own
        check.
    * - P31
@@ -605,3 +622,19 @@ is part of the specification.
        eight of its figures equal sign-off's. Closed.
      - ``make own-flat-timing`` against ``signoff`` slack in shift mode
        (T16).
+   * - P32
+     - Found in stage 5_5's slew report (T17): a size step is guarded by
+       the cell's hold at FF taken over all its pins, so a register is
+       judged by the paths that it captures at its own D and SI pins,
+       which a step does not change. Eight merge-stage flops were refused
+       at 12.1 to 24.8 ps while the paths that they launch held 27 to 66
+       ps at their QN, and 20 pins stayed over the slew limit at SS.
+     - serious
+     - The timing ECO's slack files carry hold at FF over each cell's
+       output pins (``hold_ff_out_ps``), and stage 5_5 guards its steps by
+       it (commit 8b9770c); stage 5_4's choices are unchanged. On T17's
+       ECO database the estimate then makes 21 steps on 20 cells and
+       leaves one driver over the 304 ps target (T17: 14). Open until a
+       routed database shows it (run T18).
+     - ``signoff`` electrical and slack of the top; stage 5_5's slew
+       report.

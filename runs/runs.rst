@@ -238,3 +238,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 22 router after 14 rounds (sign-off reads 13), all but one at x = 268.5 um under merge stage 2, none in T15's box; 2 LVS shorts; 18 deck markers in 2 rules (164 sampled windows)
      - 22,284 placed cells (sign-off's count)
+   * - T17
+     - fbc_top, T16 with the clock trunks at double spacing at the global route and stage 5_5's delay cells guarded by setup at SS
+     - 2e08c94 (flow of 1fba95b)
+     - sign-off: ``SIGNOFF FAIL fbc_top: 24 passed``; failed: slack (a pending row with nothing under it); open: routing, drc, lvs, electrical, record
+     - +6.7 (extracted, sign-off; +8.6 after the ECO; -18.1 on the global route's parasitics)
+     - 0 (extracted; -423.2 on the global route's parasitics)
+     - +4.2 (FF), +18.0 (SS), extracted; met in every mode and corner
+     - 0
+     - 1 router after 14 rounds and after stage 5_5 (sign-off reads 1): a clock trunk shorted to VDD at x = 268.6 um; 1 LVS short; 2 deck markers in 1 rule (164 sampled windows)
+     - 22,305 cells after the ECO (taps aside)
