@@ -111,14 +111,18 @@ reset            minimum length                              must be running
 ``ctl_rst_n``    4 ``ctl_clk`` cycles (8 ``clk`` cycles)     ``clk`` and ``ctl_clk_en``
 ===============  ==========================================  ======================================
 
-Two cycles after ``rst_n`` is sampled low, ``s_axis_tready``,
-``m_axis_tvalid`` and ``h_axis_tvalid`` are 0. The top's units follow one
+After the second ``clk`` edge at which ``rst_n`` is low, ``s_axis_tready``,
+``m_axis_tvalid`` and ``h_axis_tvalid`` are 0 (a transfer can complete at that
+edge, none later), and ``s_axis_tready`` rises again at the sixth ``clk`` edge
+after ``rst_n`` is first sampled high. The top's units follow one
 cycle later through reset copies of their own, and the lanes two cycles after
 the top. On release the port gate waits for its copy, so no stream port is
-live while the logic behind it is in reset. The specification counts 5 cycles
-for this path against the minimum of 8. Two control cycles after
-``ctl_rst_n`` is sampled low, every AXI4-Lite ready and valid and ``irq`` are
-0, and CTRL and IRQ_ENABLE return to their reset values. Here the count is
+live while the logic behind it is in reset. The specification counts 6 cycles
+for this path against the minimum of 8. After the second control edge at
+which ``ctl_rst_n`` is low, every AXI4-Lite ready and valid and ``irq`` are
+0, and CTRL and IRQ_ENABLE return to their reset values; ``arready`` rises at
+the second control edge after ``ctl_rst_n`` is first sampled high, one edge
+later when the first edge is lost. Here the count is
 the whole minimum of 4 control cycles, which still leaves two active edges at
 every control register.
 
@@ -166,7 +170,7 @@ Power
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. Both
 levels have M1 and M2 rails and M5 and M6 straps, and a lane's M6 straps are
-its supply pins. The top's M5 pairs stand 3.0 um apart (the lane's 5.4 um).
+its supply pins. The top's M5 pairs stand 3.0 um apart (the lane's 4.32 um).
 The top adds M7 straps across the lanes (0.544 um at a 10.8 um pitch), M8
 straps (2.0 um at 6 um) and M9 straps (4.0 um at 10 um), as set in
 ``flow/fbc_top/pdn.tcl``. M8 and M9 carry

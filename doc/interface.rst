@@ -138,7 +138,7 @@ and ``cfg_force_raw`` is 0 the tile is sent compressed, in ``ceil(S / 256)``
 beats. Bit ``k`` of the stream is bit ``k % 256`` of beat ``k / 256``, and the
 bits past ``S`` in the last beat are 0. Otherwise the tile is sent raw: the
 four input beats, unchanged. The tile's size is ``S`` when compressed and
-1,024 when raw.
+1,024 when raw. At ``S`` = 1,024 both are the same size, and the tile goes raw.
 
 Example. A tile of one colour ``0x80402010``: pixel 0 is a literal with deltas
 0x10, 0x20, 0x40 and 0x80 (z = 32, 64, 128 and 255, 45 bits), pixel 1 opens a
@@ -292,7 +292,8 @@ A beat is taken when ``s_axis_tvalid`` and ``s_axis_tready`` are both high.
 The block counts beats, and every group of four taken beats is a tile, whatever
 ``s_axis_tlast`` says. A fourth beat without ``tlast``, or ``tlast`` on another
 beat, sets ``EVENT.input_error``, and the beat is still used. ``ERROR_COUNT``
-counts each tile with one or more such beats once. ``s_axis_tuser`` is read on the first beat of a tile only.
+counts each tile with one or more such beats once. A tile is counted at its
+first wrong beat. ``s_axis_tuser`` is read on the first beat of a tile only.
 
 Tiles go to the lanes in turn, tile ``n`` to lane ``n mod 8``, counted from
 reset. ``s_axis_tready`` is high when the lane that takes the next tile has a
@@ -346,7 +347,8 @@ on the stream side as records leave, so it restarts exactly at the tile that
 carried ``tuser``, even with older tiles of the previous frame still in the
 lanes.
 
-The FIFO holds 256 records. When it is full the merge stops at the next tile's
+The FIFO holds 256 records in all, those in the prefetch and the ``h_axis``
+register included. When it is full the merge stops at the next tile's
 first beat, and ``m_axis`` waits for ``h_axis`` to drain. Data already in the
 output stage still leaves. The FIFO is one single-port SRAM. A write and a read
 can want it in the same cycle; the write always goes first and the read waits,
@@ -361,7 +363,9 @@ drives ``ctl_clk_en`` high for the core cycle that ends one edge before a contro
 edge. The block captures it at that edge and opens its clock gate for the next
 one. The AXI4-Lite master and ``irq`` use the same edges. ``ctl_clk_en`` must
 keep running while either reset is asserted; its capture register has no reset
-at all, so ``ctl_clk`` keeps running through a core reset.
+at all, so ``ctl_clk`` keeps running through a core reset. Outside reset,
+``ctl_clk_en`` may pause between AXI4-Lite requests for an even number of core
+cycles, which keeps its phase.
 
 Registers
 ---------
@@ -393,7 +397,7 @@ Unmapped and unaligned addresses read 0, ignore writes, and answer ``SLVERR``
      - STATUS
      - RO
      - 0x8 in core reset, else live
-     - 0 busy (from a tile's first input beat until its last ``m_axis`` beat, or while a header waits), 1 header FIFO empty, 2 header FIFO full, 3 core in reset
+     - 0 busy (from a tile's first input beat until its last ``m_axis`` beat, or while a header waits; busy follows these port events within 3 ``clk`` cycles), 1 header FIFO empty (no record waiting), 2 header FIFO full (256 records waiting), 3 core in reset
    * - 0x00C
      - EVENT
      - RW1C
@@ -424,7 +428,10 @@ Unmapped and unaligned addresses read 0, ignore writes, and answer ``SLVERR``
 signals. A lane samples them when it starts to code a tile, and the whole tile
 is coded under that setting. Software changes them only while ``STATUS.busy``
 is 0, because a tile already inside the block may be coded under either
-setting. ``CTRL.enable`` acts at tile boundaries only.
+setting. A tile whose first beat is taken after the write's response is coded
+under the new setting. ``CTRL.enable`` acts at tile boundaries only. After a
+write of 0, no tile's first beat is taken from the cycle in which the write's
+``bvalid`` is high.
 
 EVENT bits and the counters live in the core domain and are read as levels.
 A write of 1 to an EVENT bit, and a COMMAND write, reach the core as one
@@ -480,13 +487,13 @@ other register is reset synchronously from the synchronizer.
      - what it does
    * - ``rst_n``
      - 8 ``clk`` cycles
-     - Two cycles after it is sampled low, ``s_axis_tready``, ``m_axis_tvalid`` and ``h_axis_tvalid`` are 0. Lanes, distributor, merge and header FIFO are cleared, and tiles in flight are lost. The lanes enter reset two cycles after the top. The tile counter for ``n mod 8`` starts again at lane 0. The control domain keeps working, and ``ctl_clk`` keeps running.
+     - After the second ``clk`` edge at which ``rst_n`` is low, ``s_axis_tready``, ``m_axis_tvalid`` and ``h_axis_tvalid`` are 0 (a transfer can complete at that edge, none later). ``s_axis_tready`` rises at the sixth ``clk`` edge after ``rst_n`` is first sampled high (with ``CTRL.enable`` set). Lanes, distributor, merge and header FIFO are cleared, and tiles in flight are lost. The lanes enter reset two cycles after the top. The tile counter for ``n mod 8`` starts again at lane 0. The control domain keeps working, and ``ctl_clk`` keeps running.
    * - ``ctl_rst_n``
      - 4 ``ctl_clk`` cycles (8 ``clk`` cycles) with ``ctl_clk_en`` running
-     - Two control cycles after it is sampled low, every AXI4-Lite ready and valid output and ``irq`` are 0. The control-domain registers (CTRL, IRQ_ENABLE) return to their reset values, so CTRL reads 0x1 and the core runs on with the default settings. EVENT, TILE_COUNT and ERROR_COUNT live in the core domain and keep their values. Data traffic goes on.
+     - After the second control edge at which ``ctl_rst_n`` is low, every AXI4-Lite ready and valid output and ``irq`` are 0 (a transfer can complete at that edge, none later). ``arready`` rises at the second control edge after ``ctl_rst_n`` is first sampled high, one edge later when the first edge is lost. The control-domain registers (CTRL, IRQ_ENABLE) return to their reset values, so CTRL reads 0x1 and the core runs on with the default settings. EVENT, TILE_COUNT and ERROR_COUNT live in the core domain and keep their values. Data traffic goes on.
 
-A transfer that completes in the cycle before the synchronized reset reaches a
-port is complete; none completes after. The first access after release can
+A transfer that completes at or before the edge given in the table is
+complete; none completes after. The first access after release can
 come in the first cycle in which the ready is high.
 
 Lane ports (``fbc_lane``)
@@ -548,7 +555,7 @@ All lane ports sit on its bus edge. Outputs come from registers.
    * - ``cfg_force_raw``, ``cfg_literal_only``
      - in
      - 1, 1
-     - static settings, sampled at the start of each tile
+     - static settings, sampled when the lane starts to code the tile, some cycles after its first beat; a value that is steady from the first beat applies
    * - ``scan_en``
      - in
      - 1

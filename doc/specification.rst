@@ -317,8 +317,9 @@ at an arbitrary point in the cycle, with metastable command strobes and
 configuration flops as the result. Every other register is reset
 synchronously from the synchronizer output, and every valid and ready at a
 port is gated by it. The top drives each lane's ``rst_n`` from a register of
-its own behind the core synchronizer, so the lanes enter reset one cycle after
-the top.
+its own behind the core synchronizer, and each lane captures its ``rst_n`` in a
+boundary register of its own, so the lanes enter reset two cycles after the
+top.
 
 The minimum lengths are set in the interface. Their basis is the time the
 reset needs to reach every register while the raw reset is still asserted.
@@ -338,17 +339,20 @@ reset needs to reach every register while the raw reset is still asserted.
    * - lane reset register in the top
      - 1
      -
+   * - lane's boundary register on ``rst_n``
+     - 1
+     -
    * - one edge with the reset active at every register
      - 1
      - 1
    * - total
-     - 5
+     - 6
      - 4
    * - minimum in the interface
      - 8
      - 4 (8 ``clk`` cycles)
 
-The core reset keeps three cycles in hand. The control reset has no spare
+The core reset keeps two cycles in hand. The control reset has no spare
 cycle by this count, but a pulse of ``N`` cycles still gives at least ``N - 2`` active edges at every
 register once it has passed the synchronizer, so two edges at the minimum.
 ``ctl_clk_en`` must keep running during either reset.
@@ -686,7 +690,7 @@ and hold kept closed on the same database.
 The top's grid is the lane's rails and M5 and M6 straps, M7 pairs of
 0.544 um every 10.8 um, M8 of 2 um every 6 um and M9 of 4 um every 10 um,
 with 1 um between the rails on M8 and M9. The M5 pairs of 0.12 um stand
-3.0 um apart, closer than in the lane (5.4 um). The top's hot spots are short
+3.0 um apart, closer than in the lane (4.32 um). The top's hot spots are short
 rows of strong buffers: the input bus repeaters in the spine and the pixel
 input buffers in the strip. There the 18 nm rails (28 ohm/um for M1 and M2
 together) and the M2 to M5 via stack took three quarters of the drop on run
@@ -768,10 +772,12 @@ Vt plan
 -------
 
 SLVT cells are kept to 32% or less of the cells at each level, counted
-separately for the lane and for the top's own cells. Synthesis maps to RVT
-and LVT, and SLVT is offered only to timing repair. Cells with slack are
-swapped back to a slower flavour after repair to recover leakage. A project
-script counts the share on each level's final netlist and fails above 32%.
+separately for the lane and for the top's own cells. Synthesis maps against
+every slow-corner library, SLVT included (1,749 SLVT cells, 6.4%, in the
+lane's trial netlist), and timing repair and the ECOs may pick any flavour. No
+stage swaps cells with slack back to a slower flavour. A project script counts
+the share on each level's final netlist and fails above 32%; the lane reads
+4.0% and the top 7.2% (run T17).
 
 Verification
 ------------
