@@ -337,7 +337,8 @@ lines = [
     *paragraph(f"These are the static drop maps of run {args.run}, made by ``make drop-maps DROP_RUN={args.run} "
                f"DROP_LANE_RUN={args.lane_run}`` with ``scripts/ir_drop.tcl``. Every cell draws 1.25 times its "
                f"power in sign-off's power-virus run, each lane copy 1.25 times the lane's own virus power and "
-               f"the header SRAM 1.25 times 4 mW. Currents and percentages are taken at the typical corner's "
+               f"the header SRAM 1.25 times its Liberty power plus the limits' macro_mw, as sign-off counts it "
+               f"(4 mW at least). Currents and percentages are taken at the typical corner's "
                f"{supply:.2f} V. The top is fed at the bump points of ``signoff/fbc_top.bumps.toml`` and a "
                f"lane over its M6 pins."),
     *paragraph("Each lane copy's map adds the lane's own drop to the top's drop at that copy's pins, since the "

@@ -1,4 +1,7 @@
 # Static drop per rail at 1.25 times the power-virus power
+# Every instance draws 1.25 times the power that sign-off's drop check gives it, so each rail's worst
+# figure must be sign-off's times 1.25, which the check holds to within agree_pct. It needs sign-off's
+# run on the same database (IR_SIGNOFF, default build/signoff/LEVEL).
 if {![info exists ::env(THREADS)]} {
   set ::env(THREADS) 2
 }
@@ -7,13 +10,20 @@ source flow/common/platform.tcl
 set level $::env(LEVEL)
 set database $::env(IR_DB)
 set out [expr {[info exists ::env(IR_OUT)] ? $::env(IR_OUT) : "build/own-checks/ir/$level"}]
-set power_table [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "build/signoff/$level/power/instances.tsv"}]
+# Sign-off's run on the same database: its power table, and its drop figures, which this check
+# must read times 1.25
+set signoff_dir [expr {[info exists ::env(IR_SIGNOFF)] ? $::env(IR_SIGNOFF) : "build/signoff/$level"}]
+set power_table [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : "$signoff_dir/power/instances.tsv"}]
+set signoff_report $signoff_dir/report.json
 set lane_report [expr {[info exists ::env(IR_LANE_REPORT)] ? $::env(IR_LANE_REPORT) : "build/signoff/fbc_lane/report.json"}]
 set bumps [expr {[info exists ::env(IR_BUMPS)] ? $::env(IR_BUMPS) : "signoff/fbc_top.bumps.toml"}]
-set limits signoff/$level.limits.toml
+set limits [expr {[info exists ::env(IR_LIMITS)] ? $::env(IR_LIMITS) : "signoff/$level.limits.toml"}]
 set scale 1.25
 set target_pct 3.0
-set ram_w 0.004
+# The requirements count the header SRAM as 4 mW (an estimate)
+set ram_min_w 0.004
+# This check at 1.25 times and sign-off's figure times 1.25 may differ by this share of the latter
+set agree_pct 2.0
 
 # The power table is at the typical corner, so currents and percentages are taken at its 0.7 V.
 set supply 0.70
@@ -80,8 +90,26 @@ foreach name {M8 M9} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-# Power at the power virus
-# The header SRAM counts as 4 mW. A lane copy at the top takes the lane's own virus power.
+# Power at the power virus, taken as sign-off takes it: each instance's figure in sign-off's power
+# table, plus the limits' macro_mw for each instance of a macro named there. A lane copy at the top,
+# which the table gives 0, adds the lane's own virus power, sign-off's default for a hardened block.
+# The header SRAM's Liberty power and its macro_mw must come to the requirements' 4 mW at least.
+set macro_w [dict create]
+set macro_lines [regexp -all -inline -line {^macro_mw\s*=.*$} [read_text $limits]]
+if {[llength $macro_lines] > 1} {
+  fail "$limits: more than one macro_mw line"
+}
+foreach line $macro_lines {
+  if {![regexp {^macro_mw\s*=\s*\{(.*)\}\s*(#.*)?$} $line -> entries]} {
+    fail "$limits: unparsed line: $line"
+  }
+  foreach entry [split $entries ","] {
+    if {![regexp {^\s*([A-Za-z0-9_]+)\s*=\s*([0-9.]+)\s*$} $entry -> name mw]} {
+      fail "$limits: unparsed macro_mw entry: $entry"
+    }
+    dict set macro_w $name [expr {$mw / 1e3}]
+  }
+}
 set names [dict create]
 foreach inst [$block getInsts] {
   dict set names [string map {\\ {}} [$inst getName]] $inst
@@ -107,18 +135,30 @@ if {[dict size $power] == 0} {
 
 set lane_w ""
 foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    fakeram7_256x32 {
-      dict set power $inst $ram_w
-    }
-    fbc_lane {
-      if {$lane_w eq ""} {
-        if {![regexp {"power_mw": ([0-9.eE+-]+)} [read_text $lane_report] -> lane_mw]} {
-          fail "no power_mw in $lane_report"
-        }
-        set lane_w [expr {$lane_mw / 1e3}]
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} continue
+  if {![dict exists $power $inst]} {
+    fail "$power_table: no row for the macro [$inst getName]"
+  }
+  if {[dict exists $macro_w $master]} {
+    dict set power $inst [expr {[dict get $power $inst] + [dict get $macro_w $master]}]
+  } elseif {$master eq "fbc_lane"} {
+    if {$lane_w eq ""} {
+      if {![regexp {"power_mw": ([0-9.eE+-]+)} [read_text $lane_report] -> lane_mw]} {
+        fail "no power_mw in $lane_report"
       }
-      dict set power $inst $lane_w
+      set lane_w [expr {$lane_mw / 1e3}]
+    }
+    dict set power $inst [expr {[dict get $power $inst] + $lane_w}]
+  }
+  if {$master eq "fakeram7_256x32"} {
+    set ram_w [dict get $power $inst]
+    puts [format "header SRAM %s: %.4f mW in the power table, %.4f mW with macro_mw (at least %.1f)" \
+            [$inst getName] [expr {1e3 * ($ram_w - ([dict exists $macro_w $master] ? [dict get $macro_w $master] : 0))}] \
+            [expr {1e3 * $ram_w}] [expr {1e3 * $ram_min_w}]]
+    if {$ram_w < $ram_min_w} {
+      fail [format "the header SRAM counts %.4f mW, below the requirements' %.1f mW" [expr {1e3 * $ram_w}] \
+              [expr {1e3 * $ram_min_w}]]
     }
   }
 }
@@ -204,6 +244,34 @@ foreach inst [$block getInsts] {
 }
 close $file
 
+# Sign-off's drop figure of each rail, from its run on the same database
+package require json
+set report [::json::json2dict [read_text $signoff_report]]
+if {![dict exists $report inputs]} {
+  fail "$signoff_report: no inputs"
+}
+set digest [lindex [exec sha256sum $database] 0]
+set same 0
+dict for {path hash} [dict get $report inputs] {
+  if {$hash eq $digest} { set same 1 }
+}
+if {!$same} {
+  fail "$signoff_report: sign-off's run did not read $database"
+}
+set signoff_pct [dict create]
+if {[dict exists $report checks ir items]} {
+  foreach item [dict get $report checks ir items] {
+    if {[regexp {^drop/(\S+)$} [dict get $item name] -> net] && [regexp {^([0-9.]+) %} [dict get $item text] -> pct]} {
+      dict set signoff_pct $net $pct
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {![dict exists $signoff_pct $net]} {
+    fail "$signoff_report: no drop figure for $net"
+  }
+}
+
 # Analysis
 set failed 0
 set results [list "database $database" "power $power_table" "supply $supply"]
@@ -249,6 +317,15 @@ foreach net {VDD VSS} {
                 (1.25 x virus from %s), limit %.3f%%" \
           $verdict $level $net $worst_mv $worst_pct $supply $pin_mv $place [expr {$total_w * 1e3}] $power_table \
           $limit_pct]
+  set expected_pct [expr {$scale * [dict get $signoff_pct $net]}]
+  set off_pct [expr {100.0 * abs($worst_pct - $expected_pct) / $expected_pct}]
+  set verdict [expr {$off_pct <= $agree_pct ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  puts [format "%s  ir_drop %s %s agrees with sign-off: %.3f%% against sign-off's %.4f%% x %.2f = %.3f%%, %.2f%% apart\
+                (at most %.1f%%)" $verdict $level $net $worst_pct [dict get $signoff_pct $net] $scale $expected_pct \
+          $off_pct $agree_pct]
 }
 
 set file [open $out/result.txt w]

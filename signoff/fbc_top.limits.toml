@@ -68,9 +68,11 @@ output_ns = [0.0, 3.0]
 [limits]
 ir_drop_pct = 2.1
 
-# The header SRAM is taken as 4 mW for the drop analysis (an estimate).
+# The header SRAM counts as 4 mW in the drop analysis (an estimate). Sign-off adds macro_mw to the
+# SRAM's own Liberty power, which is 2.95 to 3.0 mW with its clock at the core clock (1.345 pJ an
+# edge, 128.9 uW leakage), so 1.05 mW here brings it to 4 mW and never below.
 [power]
-macro_mw = { fakeram7_256x32 = 4.0 }
+macro_mw = { fakeram7_256x32 = 1.05 }
 
 # Top-level signals on M1 to M7; M8 and M9 carry power.
 [routing]

@@ -12,8 +12,8 @@ OWN_OPENROAD := env THREADS=$(OWN_THREADS) openroad -no_init -no_splash -threads
 
 OWN_STEPS := four-state scan-shift vt-share-lane vt-share-top power-ratio-lane power-ratio-top \
   ir-drop-lane ir-drop-top flat-timing
-OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop flat-timing flat-timing-spef \
-  flat-timing-reference
+OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop ir-drop-agree ir-drop-ram flat-timing \
+  flat-timing-spef flat-timing-reference
 
 # $(call own_step,NAME,COMMANDS) runs the commands in a shell of their own and records the outcome.
 define own_step
@@ -136,6 +136,22 @@ own-bad-power-ratio:
 own-bad-ir-drop:
 	$(call own_step,bad-ir-drop,$(call own_expect_fail,env LEVEL=fbc_lane IR_DB=$(OWN_BAD_LANE_DB) \
 	  IR_POWER=tests/cases/ir_drop_bad.tsv IR_OUT=$(OWN_OUT)/ir-bad $(OWN_OPENROAD) scripts/ir_drop.tcl,ir-drop))
+
+# The drop check against sign-off's figure on the same database: the lane with every instance at
+# twice sign-off's power reads twice its drop, and must fail on agreement.
+own-bad-ir-drop-agree:
+	$(call own_step,bad-ir-drop-agree,mkdir -p $(OWN_OUT)/ir-bad-agree; \
+	  awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 { $$6 = 2 * $$6 } { print }' \
+	    $(BUILD)/signoff/fbc_lane/power/instances.tsv > $(OWN_OUT)/ir-bad-agree/instances.tsv; \
+	  $(call own_expect_fail,env LEVEL=fbc_lane IR_DB=$(OWN_LANE_DB) IR_POWER=$(OWN_OUT)/ir-bad-agree/instances.tsv \
+	    IR_OUT=$(OWN_OUT)/ir-bad-agree $(OWN_OPENROAD) scripts/ir_drop.tcl,ir-drop-agree); \
+	  grep -q '^FAIL  ir_drop fbc_lane V.. agrees with sign-off' $(OWN_OUT)/bad-ir-drop-agree.out)
+
+# The top with limits that count the header SRAM below the requirements' 4 mW must fail.
+own-bad-ir-drop-ram:
+	$(call own_step,bad-ir-drop-ram,$(call own_expect_fail,env LEVEL=fbc_top IR_DB=$(OWN_TOP_DB) \
+	  IR_LIMITS=tests/cases/ir_drop_low_ram.limits.toml IR_OUT=$(OWN_OUT)/ir-bad-ram $(OWN_OPENROAD) \
+	  scripts/ir_drop.tcl,ir-drop-ram); grep -q "below the requirements' 4.0 mW" $(OWN_OUT)/bad-ir-drop-ram.out)
 
 own-bad-flat-timing:
 	$(call own_step,bad-flat-timing,$(call own_expect_fail,env FLAT_LANE_OUT=$(OWN_OUT)/no-such-run \
