@@ -283,8 +283,13 @@ if {$changed ne "" || $violating ne ""} {
       }
     }
   }
-  # Pins that an earlier try left without an access point (DRT-1231): their nets go too
-  set extra_pins [expr {[info exists ::env(ROUTE_REPAIR_PINS)] ? [string trim $::env(ROUTE_REPAIR_PINS)] : ""}]
+  # Pins that an earlier try left without an access point (DRT-1231), and those that the make
+  # file names as known to (ECO_ACCESS_PINS): their nets go too
+  set extra_pins ""
+  foreach variable {ECO_ACCESS_PINS ROUTE_REPAIR_PINS} {
+    if {[info exists ::env($variable)]} { append extra_pins " " $::env($variable) }
+  }
+  set extra_pins [string trim $extra_pins]
   foreach pin_name [expr {$extra_pins eq "" ? {} : [split [regsub -all {\s+} $extra_pins " "] " "]}] {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "no net on $pin_name" }

@@ -57,7 +57,9 @@ for {set round 1} {$round <= $rounds && [llength $names] > 0} {incr round} {
   puts "route repair round $round: $destroyed nets routed again, $markers markers left on [llength $names] nets"
 }
 # The markers that the route hands on, read by stage 5_5
+# (a copy keeps its source's date, so it is dated now, after the stage's stamp)
 file copy -force $last $reports/5_2_route_repair_drc.rpt
+file mtime $reports/5_2_route_repair_drc.rpt [clock seconds]
 check_antennas -report_file $reports/5_2_route_repair_antennas.rpt
 
 write_stage_db $::env(OUTPUT_DB)

@@ -203,11 +203,10 @@ $(TOP_BUILD)/5_1_repair.odb: $(TOP_BUILD)/stamps/5_1_repair
 	  INPUT_DB=$(TOP_BUILD)/5_1_repair_ff.odb OUTPUT_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl)
 	$(call top_reports,5_1_repair,$@,groute)
 
-# TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Run T5
-# stopped after 4, with 3,859 violations in the crowded strip, and T6 after 16 with 223. The
-# router runs until it is clean, with 40 rounds as a bound on the time. Run T8 was routed with 16
-# (make TOP_DR_END_ITER=16) in 90 minutes and left 11 violations.
-TOP_DR_END_ITER ?= 40
+# TOP_DR_END_ITER stops detailed routing after that many rounds, violations or not. Runs T17 and
+# T19 left one violation after 14 rounds (counts 8, 1, 1 in the last three), which stage 5_5 routes
+# again; 14 rounds take about 5.3 hours at 14 threads on the project's machine.
+TOP_DR_END_ITER ?= 14
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_detail_route,$(TOP_BUILD)/5_1_repair.odb \
   $(TOP_FLOW)/detail_route.tcl $(TOP_TIMING_FILES) $(TOP_TCL),fill $(TOP_FILL_CELLS) rounds $(TOP_DR_END_ITER) \
   threads $(TOP_DR_THREADS)))
@@ -216,8 +215,9 @@ $(TOP_BUILD)/5_2_detail_route.odb $(TOP_REPORTS)/5_2_detail_route_drc.rpt &: $(T
 	  $(if $(TOP_DR_END_ITER),TOP_DR_END_ITER=$(TOP_DR_END_ITER)) $(TOP_DR_OPENROAD) $(TOP_FLOW)/detail_route.tcl)
 
 # 5_2 routing ECO on the markers that the router left: their nets are routed again among the
-# wires that stay, up to TOP_ROUTE_REPAIR_ROUNDS times
-TOP_ROUTE_REPAIR_ROUNDS ?= 3
+# wires that stay, up to TOP_ROUTE_REPAIR_ROUNDS times. With 0 the markers pass on to stage 5_5,
+# whose router run takes their nets afresh (runs T17 and T19).
+TOP_ROUTE_REPAIR_ROUNDS ?= 0
 TOP_ROUTE_REPAIR_RETRIES ?= 6
 top-route-repair: $(TOP_BUILD)/5_2_route_repair.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_2_route_repair,$(TOP_BUILD)/5_2_detail_route.odb \
@@ -322,13 +322,18 @@ $(TOP_BUILD)/5_4_eco.odb: $(TOP_BUILD)/stamps/5_4_eco
 TOP_RESIZE_ROUNDS ?= 1
 # A delay cell must leave this much setup at SS through it
 TOP_ECO_HOLD_SETUP_ROOM_PS := 20
+# Pins whose nets the stage's router takes afresh from its first try. The router stops with
+# DRT-1231 on a pin that the wires left in place give no access point, and each stop costs a new
+# try from iteration 0 (route_repair.sh). On the route of runs T17 and T18 it stopped on these two
+# pins, one after the other.
+TOP_RESIZE_ACCESS_PINS ?= u_header.out_data_q\[0\]_reg/SE u_merge_1.skid_payload_q\[88\]_reg/SI
 top-resize: $(TOP_BUILD)/5_5_resize.odb
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/5_5_resize,$(TOP_BUILD)/5_4_eco.odb $(TOP_BUILD)/5_3_extract.spef \
   $(TOP_REPORTS)/5_2_route_repair_drc.rpt $(TOP_FLOW)/eco_common.tcl $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/shift_enables.tcl constraints/fbc_top.func.sdc constraints/fbc_top.shift.sdc \
   $(TOP_FLOW)/eco_resize.tcl $(TOP_FLOW)/route_repair.sh $(TOP_CORNER_FILES) $(TOP_TCL), \
   rounds $(TOP_RESIZE_ROUNDS) slew $(TOP_ECO_SLEW_MARGIN_PCT) $(TOP_ECO_SLEW_HOLD_GUARD_PS) \
   room $(TOP_ECO_HOLD_SETUP_ROOM_PS) fill $(TOP_FILL_CELLS)$(strip \
-  )$(if $(filter-out 0,$(TOP_RESIZE_ROUNDS)), threads $(TOP_DR_THREADS))))
+  )$(if $(filter-out 0,$(TOP_RESIZE_ROUNDS)), threads $(TOP_DR_THREADS) access $(TOP_RESIZE_ACCESS_PINS))))
 $(TOP_BUILD)/5_5_resize.odb: $(TOP_BUILD)/stamps/5_5_resize
 ifeq ($(TOP_RESIZE_ROUNDS),0)
 	cp $(TOP_BUILD)/5_4_eco.odb $@
@@ -343,7 +348,7 @@ else
 	  INPUT_DB=$(TOP_ECO)/hold_cells.odb OUTPUT_DB=$@ \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN_PCT) ECO_SLEW_HOLD_GUARD=$(TOP_ECO_SLEW_HOLD_GUARD_PS) \
 	  ECO_GUARD="$(TOP_ECO)/after_ff_func.tsv $(TOP_ECO)/after_ff_shift.tsv" ROUTE_DRC=$(TOP_REPORTS)/5_2_route_repair_drc.rpt \
-	  $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
+	  ECO_ACCESS_PINS="$(TOP_RESIZE_ACCESS_PINS)" $(TOP_FLOW)/route_repair.sh $(TOP_ROUTE_REPAIR_RETRIES) $(TOP_DR_OPENROAD) $(TOP_FLOW)/eco_resize.tcl)
 endif
 
 # 6 final database, parasitics and GDS with the lanes' layout, from the ECO's database
