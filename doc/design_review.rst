@@ -553,7 +553,8 @@ is part of the specification.
        over the limit at SS (T15: 72), none at TT (33) and 8 at FF (62).
        The pins left hang on merge-stage flops already SLVT whose step the
        hold guard at FF refused. T17 read 20 pins at SS, none at TT or FF,
-       on eight such flops (P32). Open.
+       on eight such flops (P32). T19, with the guard on the outputs' hold,
+       reads none at any corner. Closed.
      - ``signoff`` electrical of the top; the ECO's slew report.
    * - P28
      - Found in the repair on the global route (T13): the port budgets
@@ -634,9 +635,10 @@ is part of the specification.
        output pins (``hold_ff_out_ps``), and stage 5_5 guards its steps by
        it (commit 8b9770c); stage 5_4's choices are unchanged. On T17's
        ECO database the estimate then makes 21 steps on 20 cells and
-       leaves one driver over the 304 ps target (T17: 14). Open until a
-       routed database shows it: run T18 ended with its machine before its
-       sign-off, and run T19 rebuilds both levels.
+       leaves one driver over the 304 ps target (T17: 14). On T19's route
+       the stage stepped 20 cells up, 17 of them such flops, and sign-off
+       reads no pin over 320 ps at SS, TT or FF in either mode (worst
+       303.8 ps at SS). Closed.
      - ``signoff`` electrical and slack of the top; stage 5_5's slew
        report.
    * - P33
@@ -652,25 +654,34 @@ is part of the specification.
        reaches the lane pins, and the locked limits of ``fbc_top`` carry
        ``max_slew_ns = 0.32`` (commit 62fa82f). On T19's repaired global
        route the lane input pins read at most 199.8 ps at SS and 177.2 ps
-       at FF, none over. Open until a sign-off run shows it on a routed
-       database.
-     - ``signoff`` electrical and sdc of the top at SS, TT and FF; T19's
-       probe on the global route (``runs/T19_top_rebuild_and_slew_limit.rst``).
+       at FF, none over. On T19's final database, in sign-off's six
+       timing sessions, the lane input pins read at most 235.3 ps at SS
+       (``u_lane_7/in_valid``), 202.3 ps at TT and 203.4 ps at FF in both
+       modes, and sign-off's electrical check passes at every corner.
+       Closed.
+     - ``signoff`` electrical and sdc of the top at SS, TT and FF;
+       ``scripts/lane_pin_slew.tcl`` on sign-off's sessions
+       (``runs/T19_top_rebuild_and_slew_limit.rst``).
    * - P34
      - Found by comparing the own drop check with sign-off (T8 to T17): on
        the same database the own check at 1.25 times virus power should read
-       sign-off's figure times 1.25 on each rail. VDD does (T17: 1.443%
-       against 1.161% x 1.25 = 1.451%); VSS does not (1.360% in the strip
-       against 1.636% x 1.25 = 2.045% at the header SRAM). The maps and the
-       integration notes gave the lower VSS figure.
+       sign-off's figure times 1.25 on each rail. VDD did (T17: 1.443%
+       against 1.161% x 1.25 = 1.451%); VSS did not (1.360% in the strip
+       against 1.636% x 1.25 = 2.045% at the header SRAM).
      - serious
-     - Open. Resistances and solver are the same in both (sign-off's drop
-       script, T19), and the SRAM's Liberty power (3.0 mW at the core
-       clock) is below the own check's 4 mW, so neither explains it; the
-       SRAM's VSS pins join the grid more weakly than its VDD pins (a probe
-       on T19's global route), and the nearest VSS feed points are 52 um
-       away against 16 um for VDD. The cause is not found. Until it is, the
-       delivered worst VSS figure is sign-off's, and the integration notes
-       and README say so.
-     - ``signoff`` ir of the top against ``make own-ir-drop-top`` on the
-       same database.
+     - The locked ``macro_mw`` of the SRAM is added by sign-off to the
+       SRAM's own Liberty power (3.0 mW at the core clock), so sign-off
+       counted it at 7.0 mW where the own check put 4 mW in place of the
+       table's figure; the SRAM joins VSS far from its feed points, so only
+       VSS moved. Shown on T19's routed database with the old lock: with
+       the table's figure plus 4 mW the own check reads 2.043% against
+       2.045% on VSS and 1.443% against 1.451% on VDD. The lock now counts
+       the SRAM at its Liberty power plus 1.05 mW (4.05 mW), the own check
+       takes every instance's power as sign-off does, and it fails on a rail
+       more than 2% from sign-off's figure times 1.25 (commit 3e4467b).
+       On T19's final database sign-off reads 1.1607% on VDD and 1.1% on
+       VSS, and the own check 1.443% and 1.371% at 1.25 times, 0.55% and
+       0.26% from sign-off's times 1.25. Closed.
+     - ``make own-ir-drop-top`` against ``signoff`` ir on the same
+       database; ``make own-bad-ir-drop-agree`` and
+       ``own-bad-ir-drop-ram``; ``runs/T19_top_rebuild_and_slew_limit.rst``.

@@ -12,9 +12,9 @@ specification*.
 
 The block is not signed off. The lane passes its own sign-off (runs L5, T7,
 T13 and T19, each with the same figures), but the top's last whole sign-off
-run, T17, stays open on routing, DRC, LVS, slew and the record, as listed
-under `Open items`_. The hand-off views were last built from the final
-database of run T6. Every figure below names the run that made it, and
+run, T19, stays open on routing, DRC, LVS and the record, all at one place,
+as listed under `Open items`_. The hand-off views are built from the final
+database of run T19. Every figure below names the run that made it, and
 ``runs/runs.rst`` gives each run's commit.
 
 Pins
@@ -92,9 +92,10 @@ never runs together with the functional clocks. The SRAM's chip enable is held
 low in ``shift`` by the logic, not by the SDC.
 
 The port budgets are counted from the mean clock arrival at the block's
-registers, not from the ``clk`` pin. At SS the registers see the clock about
-540 ps after the pin (run T5), so the chip's tree must reach ``clk`` early by
-about that much for the budgets to hold as given.
+registers, not from the ``clk`` pin. At SS the port registers see the clock
+516 ps after the pin on the mean (run T19; 395 ps at TT, 328 ps at FF), so
+the chip's tree must reach ``clk`` early by about that much for the budgets
+to hold as given.
 
 Resets
 ------
@@ -212,43 +213,39 @@ total per rail                    2.4%           3%               the specificat
 measured                                   figure                                    limit      run
 =========================================  ========================================  =========  ===============
 sign-off, a lane, at virus power           0.286% on VDD, 0.281% on VSS              0.3%       T7 (lane of L5)
-sign-off, top, at virus power              1.161% on VDD, 1.636% on VSS              2.1%       T17
-own check, top alone, 1.25 x virus         1.443% on VDD, 1.360% on VSS              2.625%     T17
-own check, lane copies with the lane's     1.343% on VDD, 1.399% on VSS at most      3%         T17
+sign-off, top, at virus power              1.161% on VDD, 1.1% on VSS                2.1%       T19
+own check, top alone, 1.25 x virus         1.443% on VDD, 1.371% on VSS              2.625%     T19
+own check, lane copies with the lane's     1.343% on VDD, 1.400% on VSS at most      3%         T19
 own drop, 1.25 x virus
 =========================================  ========================================  =========  ===============
 
-Sign-off's worst VDD point is at the spine's bus repeaters and its worst VSS
-point at the header SRAM (``u_header.u_hdr_ram.u_ram``, (4.18, 20.784) um).
-Sign-off took 160.48 mW of virus power at TT for the whole block, each lane
-at its own 15.72 mW (run T17). The own check (``scripts/ir_drop.tcl``,
-``make drop-maps``) scales every instance's virus power by 1.25, counts the
-SRAM at 4 mW, and takes currents and percentages at the typical corner's
-0.70 V. A lane copy's figure adds the lane's own drop to the top's drop at
-that copy's pins.
-
-Static drop is linear in current, so the own check should read sign-off's
-figure times 1.25. On VDD it does (1.443% against 1.161% x 1.25 = 1.451%).
-On VSS it does not: the own check reads 1.360% in the strip, while
-sign-off's 1.636% is 2.045% at 1.25 times virus power, at the SRAM. Both
-rails agreed until the grid of run T8, which lowered the strip's drop and
-left the SRAM as sign-off's worst VSS point. The cause is not found (review
-item P34, ``runs/T19_top_rebuild_and_slew_limit.rst``): the two use the same
-resistances and solver, and the SRAM's Liberty power is below the own
-check's 4 mW. Until it is, budget the block's VSS drop by sign-off's figure,
-2.045% at 1.25 times virus power, plus the lane's 0.351%, which is at most 2.40%
-against the 3% target; the own check's VSS maps (``runs/drop_maps_T8.rst``)
-understate the drop at the SRAM.
+Both analyses find the worst VDD point at the spine's bus repeaters
+(``bus_in_data_224_west_1``, (153.01, 103.95) um) and the worst VSS point at
+the header SRAM (``u_header.u_hdr_ram.u_ram``, (4.18, 20.784) um), whose VSS
+pins join the grid 52 um from the nearest VSS feed point. Sign-off took
+157.53 mW of virus power at TT for the whole block, each lane at its own
+15.72 mW and the SRAM at 4.05 mW (run T19). The own check
+(``scripts/ir_drop.tcl``, ``make drop-maps``) takes every instance's power
+as sign-off does, scales it by 1.25, and takes currents and percentages at
+the typical corner's 0.70 V; a lane copy's figure adds the lane's own drop
+to the top's drop at that copy's pins. Static drop is linear in current, so
+the own check reads sign-off's figure times 1.25: on T19, 1.443% against
+1.451% on VDD and 1.371% against 1.375% on VSS, and the check fails where
+the two differ by more than 2%. Budget the block's drop at 1.25 times
+virus power by the lane copies' figures, at most 1.400% per rail against
+the 3% target; the maps are in ``runs/drop_maps_T19.rst``.
 
 Figures that rest on the SRAM model
 -----------------------------------
 
 The header FIFO uses the kit's ``fakeram7_256x32``, whose Liberty is typical
-only. Both SDCs give it a 10% derate in place of the 5% OCV, and it is
-counted as 4 mW (5 mW at 1.25 times) in the drop analysis. Every figure that
-includes it is therefore an estimate: the top's setup and hold slack, the
-block's virus and sustained power (163.2 and 147.5 mW, run T6) and every top
-and lane-copy drop figure above. The kit has no layout for the SRAM, so the
+only. Both SDCs give it a 10% derate in place of the 5% OCV. Its Liberty
+gives it 3.0 mW at the core clock (1.345 pJ on every clock edge and 128.9 uW
+of leakage), and the locked limits add 1.05 mW, so that both drop analyses
+and the power figures count it at 4.05 mW, never below the 4 mW estimate.
+Every figure that includes it is therefore an estimate: the top's setup and
+hold slack, the block's virus and sustained power (157.55 and 105.77 mW,
+run T19) and every top and lane-copy drop figure above. The kit has no layout for the SRAM, so the
 hand-off GDS holds it as an empty cell, which the chip must fill.
 
 Test
@@ -257,7 +254,7 @@ Test
 The block has 172 scan inputs and 172 outputs, each chain of 400 flops or
 fewer. Bits ``20k`` to ``20k + 19`` are lane ``k``'s chains and bits 160 to
 171 the top's own. At the top the chains are 284 to 317 stages long, and all
-172 shift on the final database of run T6. ASAP7's scan flop has only a QN
+172 shift on the final database of run T19. ASAP7's scan flop has only a QN
 output, so every flop inverts the bit that it shifts. The SRAM is in no chain
 and has no memory test in the block. Only header records reach it, with bits
 31:16 always 0, so a test such as those in *Single-Ended SRAM with High Test
@@ -276,8 +273,8 @@ lies outside the top's rules, and the database is taken as it stands::
     make handoff HANDOFF_SOURCE=$PWD/build/fbc_top
 
 ``HANDOFF_DIR`` moves the output folder and ``HANDOFF_THREADS`` (default 2)
-sets each OpenROAD session's threads. The whole target took about a minute
-and a half on the database of run T6. None of the views is committed.
+sets each OpenROAD session's threads. The whole target took about four
+minutes on the database of run T19. None of the views is committed.
 
 ==========================================================  ==================================================  =================
 file                                                        view                                                corner
@@ -301,8 +298,8 @@ clock-to-output, which would hide hold misses at the chip. The models are for
 ``func`` only. Their sessions leave out the SDC's driving cell, so every arc
 starts at the pin and the chip adds its own driver once. The arcs carry the
 block's own clock latency from the ``clk`` pin. For example, the
-clock-to-output of ``m_axis_tvalid`` at 1.44 fF is 993 ps at SS, 791 ps at TT
-and 683 ps at FF (run T6).
+clock-to-output of ``m_axis_tvalid`` at 1.44 fF is 759 ps at SS, 574 ps at TT
+and 468 ps at FF (run T19).
 
 ``ctl_clk`` is generated inside the block on a clock gate, and a model keeps
 only clocks defined on a port, so the AXI4-Lite and ``irq`` arcs relate to
@@ -333,25 +330,25 @@ level with the project's own checks.
 ======================  ===============  ===========================================================================
 item                    run              figure
 ======================  ===============  ===========================================================================
-routing                 T17              1 violation after 14 rounds and after stage 5_5: the clock trunk
-                                         ``clknet_0__11376_`` shorted to VDD on M4 at (268.64, 5.14) um, across
-                                         the via ladder of an M5 supply pair under merge stage 2.
-LVS, DRC                T17              1 short on that wire; 2 deck markers (M4.AUX.3) on it, in 164 of 820
-                                         sampled windows.
-setup and hold          T17              Met, extracted, in every mode and corner: setup +6.7 ps at SS, hold
-                                         +4.2 ps at FF, +14.1 ps at TT, +18.0 ps at SS.
-clocks                  T17              Met: port registers within 37.9 ps of the mean arrival at SS against
+routing                 T19              2 violations after 14 rounds and stage 5_5, both on M4 against VDD at
+                                         x = 268.644 um, where the via ladder of an M5 supply pair puts an M4
+                                         pad in every row of the strip: spacing to ``_00306_`` and a short to
+                                         ``net2272``.
+LVS, DRC                T19              1 short, VDD to ``net2272``; 4 deck markers on the two wires (M4.AUX.3,
+                                         M4.S.1), in 164 of 820 sampled windows.
+setup and hold          T19              Met, extracted, in every mode and corner: setup +9.1 ps at SS, hold
+                                         +4.2 ps at FF, +13.9 ps at TT, +16.1 ps at SS.
+clocks                  T19              Met: port registers within 38.1 ps of the mean arrival at SS against
                                          47.15 ps.
-slew                    T17              20 pins over the 320 ps slew limit at SS (worst 363 ps), on eight
-                                         merge-stage flops, none at TT or FF. From commit 62fa82f the SDCs set
-                                         the limit on the whole design, so the lane input pins count too.
-static drop             T17              Met: 1.161% on VDD and 1.636% on VSS against 2.1% at virus power.
-own drop check          T17              Met: 1.443% on VDD and 1.360% on VSS at the top against 2.625%, and
-                                         1.399% at most in a lane copy with the lane's own drop against 3%, at
-                                         1.25 times virus power. VSS disagrees with sign-off (see above).
-flat timing             T17              Met: setup +6.2 ps at SS, the other seven figures equal to sign-off's.
-power ratio, top        T17              Met: 1.476 (160.501 over 108.723 mW), each lane at its own workload's
+slew                    T19              Met at SS, TT and FF in both modes (worst 303.8 ps at SS); the lane
+                                         input pins at most 235.3 ps at SS.
+static drop             T19              Met: 1.161% on VDD and 1.1% on VSS against 2.1% at virus power.
+own drop check          T19              Met: 1.443% on VDD and 1.371% on VSS at the top against 2.625%, and
+                                         1.400% at most in a lane copy with the lane's own drop against 3%, at
+                                         1.25 times virus power, each within 0.6% of sign-off's times 1.25.
+flat timing             T19              Met: setup +6.2 ps at SS, hold equal to sign-off's.
+power ratio, top        T19              Met: 1.490 (157.551 over 105.773 mW), each lane at its own workload's
                                          power.
-scan shift, top         T17              Passes, 172 of 172 chains, on a database whose routing is not clean.
+scan shift, top         T19              Passes, 172 of 172 chains, on a database whose routing is not clean.
 sign-off record                          ``runs/signoff.csv`` gets the top's row only from a passing run.
 ======================  ===============  ===========================================================================

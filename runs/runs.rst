@@ -249,12 +249,12 @@ with ideal clocks. A dash means the stage was not reached.
      - 1 router after 14 rounds and after stage 5_5 (sign-off reads 1): a clock trunk shorted to VDD at x = 268.6 um; 1 LVS short; 2 deck markers in 1 rule (164 sampled windows)
      - 22,305 cells after the ECO (taps aside)
    * - T19
-     - fbc_top and fbc_lane rebuilt from committed files on a new machine; the top's SDCs set the 320 ps slew limit on the whole design; detailed route with 14 threads
-     - 62fa82f
-     - lane: ``SIGNOFF PASS fbc_lane: 28 passed``, L5's figures; top: global route and its repair, detailed route started (not finished at this record)
-     - -18.1 (the global route's parasitics, after repair; equal to T17)
-     - -423.2 (the global route's parasitics)
-     - +10.0 (FF, the global route's parasitics)
+     - fbc_top and fbc_lane rebuilt from committed files on a new machine; the top's SDCs set the 320 ps slew limit on the whole design; route with 14 threads; stage 5_5 guards size steps by the outputs' hold and routes the marker nets again; the header SRAM counted at 4.05 mW
+     - 62fa82f to the detailed route, 1ae79cf from stage 5_3
+     - lane: ``SIGNOFF PASS fbc_lane: 28 passed``, L5's figures; top: ``SIGNOFF FAIL fbc_top: 25 passed``; failed: electrical (a pending row with nothing under it); open: routing, drc, lvs, record
+     - +9.1 (extracted, sign-off; +8.6 after the ECO; -18.1 on the global route's parasitics)
+     - 0 (extracted; -423.2 on the global route's parasitics)
+     - +4.2 (FF), +16.1 (SS), extracted; met in every mode and corner
      - 0
-     - -
-     - 22,314 cells after repair (taps aside)
+     - 2 router after 14 rounds and stage 5_5 (sign-off reads 2), both against VDD at the via ladder at x = 268.644 um; 1 LVS short; 4 deck markers in 2 rules (164 sampled windows); slew met at every corner
+     - 22,305 cells after the ECO (taps aside)

@@ -11,9 +11,9 @@ OWN_SIGNOFF := signoff run -j $(OWN_THREADS)
 OWN_OPENROAD := env THREADS=$(OWN_THREADS) openroad -no_init -no_splash -threads $(OWN_THREADS) -exit
 
 OWN_STEPS := four-state scan-shift vt-share-lane vt-share-top power-ratio-lane power-ratio-top \
-  ir-drop-lane ir-drop-top flat-timing
+  ir-drop-lane ir-drop-top flat-timing lane-pin-slew
 OWN_BAD_STEPS := four-state scan-shift vt-share power-ratio ir-drop ir-drop-agree ir-drop-ram flat-timing \
-  flat-timing-spef flat-timing-reference
+  flat-timing-spef flat-timing-reference lane-pin-slew
 
 # $(call own_step,NAME,COMMANDS) runs the commands in a shell of their own and records the outcome.
 define own_step
@@ -96,6 +96,12 @@ drop-maps: own-ir-drop-top
 own-flat-timing:
 	$(call own_step,flat-timing,sta -no_splash -exit scripts/flat_timing.tcl)
 
+# Slew at the lane copies' input pins in each of sign-off's six timing sessions of the top
+own-lane-pin-slew:
+	$(call own_step,lane-pin-slew,for session in $(foreach mode,func shift,$(foreach corner,SS TT FF,$(mode)/$(corner))); do \
+	  SESSION=$(BUILD)/signoff/fbc_top/timing/$$session openroad -no_init -no_splash -exit scripts/lane_pin_slew.tcl; \
+	  done)
+
 # Bad inputs: each script must exit with a failure and say FAIL
 OWN_BAD_LANE_DB := $(firstword $(wildcard $(OWN_LANE_DB) $(BUILD)/fbc_lane/5_4_place.odb) $(OWN_LANE_DB))
 
@@ -152,6 +158,11 @@ own-bad-ir-drop-ram:
 	$(call own_step,bad-ir-drop-ram,$(call own_expect_fail,env LEVEL=fbc_top IR_DB=$(OWN_TOP_DB) \
 	  IR_LIMITS=tests/cases/ir_drop_low_ram.limits.toml IR_OUT=$(OWN_OUT)/ir-bad-ram $(OWN_OPENROAD) \
 	  scripts/ir_drop.tcl,ir-drop-ram); grep -q "below the requirements' 4.0 mW" $(OWN_OUT)/bad-ir-drop-ram.out)
+
+# On the lane's own session, which holds no lane copy, the slew script must fail.
+own-bad-lane-pin-slew:
+	$(call own_step,bad-lane-pin-slew,$(call own_expect_fail,env SESSION=$(BUILD)/signoff/fbc_lane/timing/func/SS \
+	  openroad -no_init -no_splash -exit scripts/lane_pin_slew.tcl,lane-pin-slew))
 
 own-bad-flat-timing:
 	$(call own_step,bad-flat-timing,$(call own_expect_fail,env FLAT_LANE_OUT=$(OWN_OUT)/no-such-run \

@@ -13,82 +13,38 @@ hardened once and placed eight times in the top `fbc_top`.
 ![fbc_lane placement by unit, run L5](doc/images/fbc_lane_placement.png)
 
 **Status: the lane is signed off; the top is not.** `fbc_lane` passes its
-whole sign-off run on the replayed virus vectors (run T7, `SIGNOFF PASS
-fbc_lane: 28 passed`), with its figures recorded in `runs/signoff.csv`;
-rebuilt from committed files on new machines for runs T13 and T19, it
-passed again with the same figures (setup +17.8 ps, hold +3.1 ps, 15.722
-mW; T19 at commit 62fa82f). The top is open on routing, DRC, LVS, slew and
-the record. Its last whole
-sign-off run, T17 (commit 2e08c94, whose flow stages are those of commit
-1fba95b; `SIGNOFF FAIL fbc_top: 24 passed`), gives the
-clock trunks double spacing at the global route: setup and hold are met in
-every mode and corner (+6.7 ps at SS, +4.2 ps at FF), the static drop, the
-port registers' skew (37.9 ps) and the clocks check pass, and the router
-ended at one violation after 14 rounds (T16: 22, T15: 151). It fails only
-on slack's pending row, left from T16's hold miss and removed at this
-commit. Still open, each with its figure in `signoff/pending`:
+whole sign-off run on the replayed virus vectors (`SIGNOFF PASS fbc_lane: 28
+passed`, runs L5 and T7, figures in `runs/signoff.csv`), and rebuilt from
+committed files for runs T13 and T19 it reads the same figures to the last
+digit (setup +17.8 ps, hold +3.1 ps, 15.722 mW).
 
-- Routing, LVS and DRC: one short on M4 between VDD and the clock trunk
-  `clknet_0__11376_` at (268.64, 5.14) um, where the via ladder of an M5
-  supply pair puts an M4 pad in every row of the strip and a double-spaced
-  wire finds no track; 1 LVS short and 2 DRC markers on that wire.
-- Slew: 20 pins over 320 ps at SS (worst 363 ps), none at TT or FF, on
-  eight merge-stage flops whose size step stage 5_5 refused on the hold of
-  their own D and SI pins, where the paths that they launch hold 27 to 66
-  ps at FF.
-
-Commit 8b9770c changes stage 5_5 for both: a size step is guarded by the
-hold at the cell's outputs, and the nets of the route's last markers are
-routed again, a clock trunk among them at plain spacing. Run T18, T17's
-route through those stages, ended with its machine before its sign-off and
-left no figures. Commit 62fa82f sets the library's 320 ps slew limit in
-both top SDCs, so sign-off now holds the 2,280 lane input pins, which the
-lane views leave without a limit, to it at every corner. Run T19 rebuilds
-both levels from committed files on a new machine with that commit: the
-top's global route and repair equal T17's figure for figure (setup -18.1 ps
-at SS, overflow 0), the lane input pins read at most 199.8 ps at SS on that
-route, and its detailed route was running when this commit was made; see
+The top's last whole sign-off run is T19 (layout from commit 62fa82f to the
+detailed route and commit 1ae79cf from stage 5_3; `SIGNOFF FAIL fbc_top: 25
+passed`; failed: electrical, on a pending row with nothing under it, since
+removed; open: routing, drc, lvs, record). Setup and hold are met in every
+mode and corner (+9.1 ps at SS, +4.2 ps at FF), slew is met at SS, TT and
+FF in both modes with the lane input pins held to the 320 ps limit (at
+most 235.3 ps there), and the static drop, clocks and power checks pass.
+What is open is two wires on M4 against VDD at one place, x = 268.644 um
+in the strip, where the via ladder of an M5 supply pair puts an M4 pad in
+every row: a spacing marker on `_00306_` and a short to `net2272`, which
+are also sign-off's one LVS short and four DRC markers. Every route since
+T16 has left its last violations at that ladder; see
 `runs/T19_top_rebuild_and_slew_limit.rst`.
 
-The own drop check disagrees with sign-off on the top's VSS: on T17 it reads
-1.360% at 1.25 times virus power in the strip, where sign-off's 1.636% at
-the header SRAM is 2.045% at 1.25 times. VDD agrees. The cause is not found
-(review item P34), so the delivered worst VSS figure is sign-off's, and the
-own check's VSS maps understate the drop at the SRAM.
+The header SRAM counts 4.05 mW in both drop analyses (its Liberty power
+plus the locked `macro_mw` of 1.05 mW), and the project's drop check reads
+sign-off's figure times 1.25 on both rails of T19's database (VDD 1.443%
+against 1.451%, VSS 1.371% against 1.375%); it fails where they differ by
+more than 2%.
 
-Run T12 walks the top's chains again along the built tree, repairs hold in
-shift mode on the global route, and mends slew after routing by Vt swaps;
-see `runs/T11_T12_top_scan_order_and_slew.rst`. Run T11 met slew on the
-global route instead, with about 800 buffers, and was stopped: its detailed
-route ran at twice T9's violations. T12's databases came from the flow of
-commit b34a385 with `make TOP_DR_END_ITER=16 TOP_ROUTE_REPAIR_ROUNDS=0
-top-gds`, since its route was bounded at 16 rounds for time. T15's came
-from commit aa79812 with `make TOP_DR_END_ITER=14 TOP_ROUTE_REPAIR_ROUNDS=0
-top-gds` (15 rounds, 4 h 44 min). T16's came from commit 59696cd with `make
-TOP_DR_END_ITER=14 TOP_ROUTE_REPAIR_ROUNDS=0 TOP_RESIZE_ROUNDS=0 top-gds`,
-and T17's from the flow of commit 1fba95b with the same command without
-`TOP_RESIZE_ROUNDS=0`; T19 runs the present flow by that same command
-with `TOP_DR_THREADS=14`, now the flow's default. Run T13 (commit d54b823) lowered the
-placement density at the east end of the output pins (that box 54% full at
-the global route, against 82% in T12), held the lanes' resets to their own
-70 ps of hold at FF and put 204 drivers one size up where the global
-route's slew ran high; its detailed route stayed above T12's violations at
-every round, converging at about half T12's pace, and was stopped after
-eight rounds, so the flow went back to T12's; see
-`runs/T13_top_pin_end_density_and_lane_resets.rst`. Run T14 (commit
-cf51238) ran the strip's first placement at a density of 0.70 instead of
-0.78 and put the merge cells left above the strip back into it: setup met
-on the global route (+4.0 ps), but its detailed route ran a third above
-T12's violations, spread along the whole strip, and was stopped in its
-third round; see `runs/T14_top_strip_density.rst`. Run T15 is T12's flow
-with the lanes' resets held to 70 ps at FF, routed to its database and
-taken through sign-off; see `runs/T15_top_lane_resets.rst`. The RTL is frozen at
-commit 93fb886, with the outline and pin order in `doc/outline.rst`.
-Figures below come from the runs named, on the commits given in `runs/runs.rst`.
+The RTL is frozen at commit 93fb886, with the outline and pin order in
+`doc/outline.rst`. Figures below come from the runs named, on the commits
+given in `runs/runs.rst`; each run's story is in its record in `runs/`.
 
-![fbc_top placement by unit and region, final database of run T17](doc/images/fbc_top_placement.png)
+![fbc_top placement by unit and region, final database of run T19](doc/images/fbc_top_placement.png)
 
-![fbc_top global-route congestion, run T17](doc/images/fbc_top_congestion.png)
+![fbc_top global-route congestion, run T19](doc/images/fbc_top_congestion.png)
 
 ## Targets and results
 
@@ -102,24 +58,26 @@ Figures below come from the runs named, on the commits given in `runs/runs.rst`.
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
 | setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup -1.7 ps, hold +17.6 ps (SS); hold +9.9 ps (FF) | T12 |
 | setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -18.2 ps (TNS -202.6), hold +22.6 ps (SS); hold +10.1 ps (FF) | T12 |
-| sign-off, top | `SIGNOFF PASS` | not signed off (`SIGNOFF FAIL`, 24 checks pass, clocks and IR among them): routing, DRC, LVS (one short), electrical (slew at SS) and record open, slack failed on a stale pending row (see `signoff/pending`) | T17 |
-| setup and hold, top (extracted, sign-off) | slack >= 0 | met in every mode and corner: setup +6.7 ps (SS), hold +4.2 ps (FF), +14.1 ps (TT), +18.0 ps (SS). T16: hold -15.4 ps at FF (a clock trunk coupled to the input bus) | T17 |
-| top detailed route | no violation | 1 after 14 rounds and after stage 5_5 (sign-off reads 1): a double-spaced clock trunk against VDD at x = 268.6 um (T16: 22, T15: 151) | T17 |
-| top port registers from the mean arrival | within 47.15 ps (5%) | 37.9 ps at SS (sign-off's port skew figure; T16 40.7 ps); the clocks check passes | T17 |
+| sign-off, top | `SIGNOFF PASS` | not signed off (`SIGNOFF FAIL`, 25 checks pass, slack, clocks, IR and power among them): routing, DRC and LVS open on two wires at one via ladder, record open; electrical failed only on a stale pending row, since removed (see `signoff/pending`) | T19 |
+| setup and hold, top (extracted, sign-off) | slack >= 0 | met in every mode and corner: setup +9.1 ps (SS), hold +4.2 ps (FF), +13.9 ps (TT), +16.1 ps (SS) | T19 |
+| slew and capacitance, top (sign-off) | <= 320 ps, Liberty's capacitance | met at SS, TT and FF in both modes: worst 303.8 ps at SS; lane input pins at most 235.3 ps (SS), 202.3 (TT), 203.4 (FF) | T19 |
+| top detailed route | no violation | 2 after 14 rounds and stage 5_5 (sign-off reads 2), both on M4 against VDD at the via ladder at x = 268.644 um (T17: 1 there, T16: 22) | T19 |
+| top port registers from the mean arrival | within 47.15 ps (5%) | 38.1 ps at SS, 26.3 at TT, 19.5 at FF (sign-off's port skew figure); the clocks check passes | T19 |
 | sustained throughput | >= 6.4 pixels a cycle | 8.0 | `fbc_top_tb +test=sustained` |
 | lane tile interval | <= 40 cycles | 32 | `fbc_lane_tb +test=sustained`, `+test=virus` |
 | lane size | about 25,000 cells | 27,203 synthesized, 29,063 placed | L2, L3 |
 | top's own logic | about 16,000 cells | 13,292 synthesized, 22,222 after the tree and repair, taps aside | T1, T12 |
-| SLVT share | <= 32% each level | lane 4.0%, top 7.2% (1,617 of 22,305 cells; final databases) | L5, T17 |
+| SLVT share | <= 32% each level | lane 4.0%, top 7.2% (1,617 of 22,305 cells; final databases) | L5, T19 |
 | scan chains | <= 400 flops | lane 20 of 314 to 315; top 12 of 284 to 285, lane chains 317 at the top | L2, T4 |
 | lane utilization | 58% at start | 58.0% at floorplan, 62% routed | L2, L5 |
 | strip utilization | 54% at start | 53.6% at floorplan, scan flops counted | T4 |
 | plain channels | <= 10 um | 9.99 um gather channel, 9.984 um centre column | T4 |
-| static drop at the top | <= 2.1% at virus power | 1.161% (VDD, spine bus repeaters), 1.636% (VSS, at the header SRAM), fed over each bump's pad (T6: 2.51% and 2.67%); the own check's VSS figure is lower and disagrees (P34, open) | T17 |
+| static drop at the top | <= 2.1% at virus power | sign-off 1.161% (VDD, spine bus repeaters, (153.01, 103.95) um), 1.1% (VSS, at the header SRAM, (4.18, 20.78) um), fed over each bump's pad; the own check at 1.25 times reads 1.443% and 1.371% at the same places, within 0.6% of sign-off's times 1.25 | T19 |
+| static drop, lanes and top added | <= 3% at 1.25 times virus power | 1.343% on VDD (`u_lane_3`), 1.400% on VSS (`u_lane_0`); maps in `runs/drop_maps_T19.rst` | T19 |
 | channel load at global route | <= 80% of usable tracks | after the tree, at the cuts of `5_1_global_route_channels.rpt`: strip 46 to 54%, gather channel 17 to 69%, spine 18 to 61%, north channel 17 to 50%, centre column 43%, M7 over each south lane 39 to 42%; overflow 0 | T16 |
-| virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW); top 1.476 (160.501 over 108.723 mW) with each lane at its own workload's power, both on the replayed vectors | T7, T17 |
+| virus power over sustained | >= 1.3 | lane 1.431 (15.722 over 10.989 mW); top 1.490 (157.551 over 105.773 mW) with each lane at its own workload's power, both on the replayed vectors | T7, T19 |
 | lane power, virus workload | | 15.72 mW at TT (replayed vectors) | T7 |
-| top power, virus workload | | 160.5 mW at TT, each lane at 15.72 mW (replayed vectors; sign-off 160.48 mW) | T17 |
+| top power, virus workload | | 157.5 mW at TT, each lane at 15.72 mW and the header SRAM at 4.05 mW (replayed vectors; sign-off 157.53 mW) | T19 |
 | mutants caught | 26 of 30 and 14 of 20 | lane 49 of 50; top 49 of 50, the survivor the unreachable bit 6 of the tile count (mutant 13) | mutant runs, commits 0085604 (lane) and cf79ccc (top) |
 | line and branch coverage | >= 90% | 100% at both levels | commit 0085604 |
 
@@ -132,106 +90,59 @@ and sign-off, the top's flow through clock trees, repair, global route and
 repair on the global route's parasitics, the scan shift simulation through
 every chain of both levels, the lane's virus-to-sustained power ratio (1.431
 on the replayed vectors, T7), the virus and sustained vectors with their
-generator, the own drop check and the drop maps (`runs/drop_maps_T6.rst`, `runs/drop_maps_T8.rst`),
+generator, the own drop check and the drop maps before and after the hot-spot fixes (`runs/drop_maps_T6.rst`, `runs/drop_maps_T8.rst`) and on the present grid (`runs/drop_maps_T19.rst`),
 the hand-off views (`make handoff`), the integration notes
 (`doc/integration.rst`), and CI.
 
-Closed at the top's sign-off in runs T8, T9, T12, T15, T15b, T16 and T17,
-which had been open in T6:
+Closed at the top's sign-off (T19, each item with the record that closed it):
 
-- Setup at every corner and mode (T17: +6.7 ps at SS; T16: +9.4 ps;
-  T6: -1,683 ps).
-- Hold in every mode and corner (T17: +4.2 ps at FF, +14.1 ps at TT,
-  +18.0 ps at SS). T16 missed by -15.4 ps at FF where the register tree's
-  trunk `clknet_1_1_0_clk_regs` was routed between two input bus wires for
-  89 um (22.5 fF of wire capacitance); with the clock trunks at double
-  spacing it reads 11.9 fF in T17, and the timing ECO found no hold miss
-  at FF before its swaps. T15b met hold on T15's route with one delay cell
-  from stage 5_5; the lanes' resets meet since the repair on the global
-  route holds them to 70 ps at FF, and hold in shift mode since that
-  repair has a shift-mode session at FF (T12).
-- Static drop: 1.161% on VDD and 1.636% on VSS against 2.1% (T17; T16
-  1.163% and 1.636%). The M5 pairs stand 3.0 um apart, and M8 and M9 are
-  wider.
-- The lanes' reset hold through the merge cells: they no longer detour
-  around the lanes, and the clock levels are balanced again on the global
-  route.
-- Port registers: 37.9 ps from the mean arrival at SS against 47.15
-  (T17; T16 40.7 ps), and the whole clocks check passes.
-- M6 over the lanes: the core M6 straps stop at the lane edges, which
-  closed T8's M6 DRC errors and its short from VDD to a lane input (T9).
-  T17's route has no marker beside lane 4's obstruction, where every run
-  from T8 to T16 had one.
-- The box at the east end of the `m_axis` pins (x = 105 to 125 um of the
-  strip), where T12 to T15 left 125 to 151 routing violations: T16 and T17
-  leave none there.
-- Stage 5_5's open net (T15b): legalization had left a split buffer in
-  place without guides for its new net; the stage now moves each changed
-  cell by a site and back and fails on a net without wires, and T17 read
-  no open net.
-- The lane's hold margin in flat timing: hold inside each lane copy reads
-  +7.7 ps at FF in both modes (T15, T15b, T16), against +3.1 ps for the
-  lane alone, on a path from its scan input port;
-  no lane path comes out worse in flat timing than alone, so the lane was
-  not rebuilt for margin.
+- Setup and hold in every mode and corner: +9.1 ps at SS, +4.2 ps at FF
+  (T6: -1,683 ps of setup; T16: hold -15.4 ps at FF, mended by the clock
+  trunks' double spacing in T17).
+- Slew and capacitance at SS, TT and FF in both modes, the lane input pins
+  included: stage 5_5 guards a size step by the hold at the cell's outputs
+  (review P32) and the SDCs set the 320 ps limit on the whole design
+  (review P33).
+- Static drop: 1.161% on VDD and 1.1% on VSS against 2.1% at virus power;
+  lanes and top added at 1.25 times, 1.343% and 1.400% against 3%. The
+  header SRAM counts 4.05 mW in sign-off and in the own check alike (review
+  P34).
+- Port registers within 38.1 ps of the mean arrival at SS against 47.15,
+  and the whole clocks check.
+- The M6 straps stop at the lane edges (T9); the box at the east end of the
+  `m_axis` pins holds no violation since T16; stage 5_5 fails on a changed
+  cell's net without wires (T15b), and sign-off reads no open net.
+- The lane's hold margin in flat timing: no lane path comes out worse in
+  flat timing than alone.
 
 Open, with their rows in `signoff/pending`:
 
-- The own drop check's VSS figure on the top (review item P34): 1.360% at
-  1.25 times virus power against sign-off's 1.636% x 1.25 = 2.045% on
-  T17, where VDD agrees (1.443% against 1.451%). Resistances and solver are
-  the same, and the SRAM's Liberty power (3.0 mW) is below the check's 4
-  mW; the cause is not found. It is not a sign-off check, so it has no row
-  in `signoff/pending`. See `runs/T19_top_rebuild_and_slew_limit.rst`.
-- Routing, LVS and DRC. Three attempts at the box missed: walking the
-  chains along the built tree (T12: 130 violations after 16 rounds), a
-  partial placement blockage over it (T13: the markers moved to x = 160 to
-  200 um, where the displaced cells went) and a first placement at a
-  density of 0.70 for the whole strip (T14: the markers spread along the
-  strip). The fourth attempt, T16, holds the strip's M4 and M6 back by 35%
-  at the global route from the west column to the pixel pins, so that
-  through-wires take the gather channel: the box cleared, and the router
-  ended at 22 violations, 20 of them on M4 at x = 268.4 to 268.6 um under
-  merge stage 2, against the via ladders of an M5 supply pair that put an
-  M4 pad in every row of the strip. T17 ended at one there: the
-  double-spaced clock trunk `clknet_0__11376_` shorted to VDD at (268.64,
-  5.14) um, which stage 5_5's router left too; sign-off reads that short,
-  1 LVS short and 2 DRC markers (M4.AUX.3) on it. Stage 5_5 now routes the
-  route's marker nets again, a trunk among them at plain spacing (commit
-  8b9770c; T18 ended with its machine, T19 runs it). See
-  `runs/T17_top_clock_trunk_spacing.rst`.
-- Slew: 20 pins over 320 ps at SS (worst 363 ps), none at TT or FF (T17).
-  They hang on eight merge-stage flops (`out_payload_q`, SDFHx1) whose QN
-  nets run 80 to 100 um along the strip; stage 5_5 refused their size step
-  because its hold guard took each flop's worst pin, the paths that it
-  captures at its own D and SI pins (12.1 to 24.8 ps at FF), while the
-  paths that it launches hold 27 to 66 ps. The guard now reads the hold at
-  the cell's outputs (commit 8b9770c): on T17's ECO database the estimate
-  leaves one driver over the 304 ps target instead of 14. From commit
-  62fa82f the SDCs set the limit on the whole design, so the lane input
-  pins count too (T19's global route: at most 199.8 ps at SS). Meeting slew on
-  the global route instead took about 800 buffers and doubled the detailed
-  route's violations (T11, stopped).
+- Routing, LVS and DRC: two wires on M4 against VDD at x = 268.644 um, where
+  the via ladder of an M5 supply pair puts an M4 pad in every row of the
+  strip: spacing to `_00306_` at y = 5.115 um and a short to `net2272` at
+  y = 4.581 um (1 LVS short; DRC M4.AUX.3 at (268.59, 4.58) and (268.70,
+  4.58), M4.S.1 at (268.64, 5.11) and (268.64, 5.12) um). That ladder has
+  held the route's last violations since T16 (T16: 12 of 13, T17: 1, T19:
+  2), and routing the marker nets again in stage 5_5 moved them from the
+  clock trunk of T17 to two other nets. The next run removes the cause in
+  the grid, the ladder's M4 pads across the strip's M4 tracks.
+- The sign-off record: `runs/signoff.csv` gets the top's row from a passing
+  run.
+- Scan shift at the top passes on T19's database (172 of 172 chains) and
+  stays listed until the routing is clean.
 - The repair on the global route reads the SDC before the wires are
-  estimated, so the register that `at_mean_arrival` chooses as the port
-  budgets' reference sits 16 ps after the mean at FF, and the input ports'
-  hold looks 16 ps better to the repair than to sign-off (T13: the lane
-  scan inputs at -2.0 ps in the stage's report, met in the repair).
-  Reading it after the estimate left `repair_timing -hold` inserting no
-  buffer for endpoints that it had found short; the ECO's hold swaps and
-  stage 5_5's delay cells mend what is left after routing.
-- The project's own checks on T17 (`make own-checks`): 9 of 9 pass.
-  Four-state, scan shift (172 of 172 top chains, 20 of 20 lane chains),
-  Vt share at both levels (top 7.2%, 1,617 of 22,305 cells), both power
-  ratios (lane 1.431, top 1.476 with each lane at its own run of the
-  workload), the drop checks at both levels (top at 1.25 times virus power
-  1.443% on VDD and 1.360% on VSS; lanes and top added 1.343% and 1.399%
-  against 3%) and flat timing (setup +6.2 ps at SS on a path from inside
-  lane 3 to a top register, where sign-off, on the lanes' Liberty views,
-  reads its worst at +6.7 ps; the other seven figures of setup and hold at
-  SS and FF in both modes equal sign-off's; hold inside each lane copy
-  +7.7 ps at FF). Scan shift stays listed in
-  `signoff/pending` until the routing is clean.
+  estimated, so the input ports' hold looks 16 ps better to it than to
+  sign-off (review P28); the ECO's hold swaps mend what is left after
+  routing.
+
+The project's own checks on T19 (`make own-checks`) pass: four-state, scan
+shift (172 of 172 top chains, 20 of 20 lane chains), Vt share (lane 4.0%,
+top 7.2%), both power ratios (lane 1.431, top 1.490), the drop checks at
+both levels (each rail within 2% of sign-off's figure times 1.25) and flat
+timing (setup +6.2 ps at SS on a path from inside a lane to a top register,
+where sign-off on the lanes' views reads +9.1 ps; hold equal to sign-off's)
+and the slew at the lane input pins in sign-off's six timing sessions (at
+most 235.3 ps).
 
 ## Building and testing
 
