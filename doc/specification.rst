@@ -677,7 +677,9 @@ Static drop must stay at or below 3% per rail at 1.25 times the power-virus
 power. Drop is linear in current, so that is 3 / 1.25 = 2.4% at the virus
 power itself, which is where sign-off measures it. The inside of a lane gets
 0.3% and the top (bumps to lane pins) 2.1%, and the locked limits hold these
-figures. The SRAM is counted at 4 mW.
+figures. The SRAM is counted at 4 mW at least: its Liberty power (3.0 mW at
+the core clock) plus the locked ``macro_mw`` of 1.05 mW, 4.05 mW in both the
+sign-off and the project's drop analysis.
 
 At an estimated 1.6 W/mm2 the block draws about 113 mW at virus power. A
 checkerboard gives each bump twice the area of a grid with every rail's bumps
