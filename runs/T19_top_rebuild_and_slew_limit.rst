@@ -244,7 +244,10 @@ What comes next
 ---------------
 
 The top's last items are the two wires at the M5 pair's via ladder at
-x = 268.644 um, which every route since T16 has left there. The next run
-removes the cause in the grid: the ladder's M4 pads across the strip's M4
-tracks at that pair.
+x = 268.644 um, which every route since T16 has left there. Every M5 pair
+of the strip carries the same ladder (VIA23, VIA34 and VIA45 at each of the
+strip's 19 VDD rails, a pair every 3 um, read from the final database); the violations gather at
+this one. The next run works on that place, the ladders' M4 pads there
+against the M4 tracks that cross it, judged at the global route before it is
+routed.
 

@@ -124,8 +124,11 @@ Open, with their rows in `signoff/pending`:
   4.58), M4.S.1 at (268.64, 5.11) and (268.64, 5.12) um). That ladder has
   held the route's last violations since T16 (T16: 12 of 13, T17: 1, T19:
   2), and routing the marker nets again in stage 5_5 moved them from the
-  clock trunk of T17 to two other nets. The next run removes the cause in
-  the grid, the ladder's M4 pads across the strip's M4 tracks.
+  clock trunk of T17 to two other nets. Every M5 pair of the strip carries
+  the same ladder (VIA23, VIA34 and VIA45 at each of the strip's 19 VDD
+  rails, a pair every 3 um); the violations gather at this one. The next run works on that
+  place, the ladders' M4 pads there against the M4 tracks that cross it,
+  judged at the global route before it is routed.
 - The sign-off record: `runs/signoff.csv` gets the top's row from a passing
   run.
 - Scan shift at the top passes on T19's database (172 of 172 chains) and
