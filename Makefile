@@ -17,10 +17,11 @@ include ci.mk
 include flow/common/workloads.mk
 include flow/common/own_checks.mk
 
-# Whole sign-off of every level, then the project's own checks. The top's run
-# reads the lane's run, which goes first.
+# Whole sign-off of every level, then the project's own checks. Each level's run
+# reads its final database and GDS, and the top's the lane's views at every
+# corner; the top's run reads the lane's run, which goes first.
 .PHONY: signoff
-signoff: lane-gds top-gds
+signoff: lane-gds lane-views top-gds
 	@status=0; \
 	signoff run signoff/fbc_lane.toml -j 6 --out $(BUILD)/signoff/fbc_lane || status=1; \
 	signoff run signoff/fbc_top.toml -j 6 --out $(BUILD)/signoff/fbc_top || status=1; \

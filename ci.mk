@@ -80,8 +80,11 @@ ci-top-synth: ci-libs
 ci-top-early: ci-top-synth
 	$(call ci_step,top-early,$(CI_SIGNOFF) signoff/fbc_top.toml --early $(CI_TOP_NETLIST) --out $(CI_OUT)/fbc_top.early)
 
+# The floorplan reads the lane's abstract where the lane flow has written it, and the placeholder
+# of the planned outline where it has not, as in a clean checkout.
+CI_TOP_LANE_VIEWS := $(if $(wildcard $(LANE)/views/fbc_lane.lef),$(LANE)/views,$(TOP_PLACEHOLDER))
 ci-top-floorplan: ci-top-synth
-	$(call ci_step,top-floorplan,$(MAKE) --no-print-directory top-floorplan)
+	$(call ci_step,top-floorplan,$(MAKE) --no-print-directory top-floorplan TOP_LANE_VIEWS=$(CI_TOP_LANE_VIEWS))
 
 ci-top-targets: ci-top-floorplan
 	$(call ci_step,top-targets,git show HEAD:flow/fbc_top/pin_order.txt > $(CI_OUT)/fbc_top.pin_order.txt; \

@@ -162,7 +162,7 @@ $(LANE)/6_7_eco.odb: $(LANE)/stamps/6_7_eco
 LANE_ROUTED := $(LANE)/6_7_eco.odb
 $(eval $(call content_stamp,$(LANE)/stamps/6_final,$(LANE_ROUTED) flow/common/final.tcl flow/common/timing.tcl \
   $(LANE_TIMING_FILES) $(COMMON_TCL) $(PLATFORM_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,))
-$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.spef &: $(LANE)/stamps/6_final
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.spef $(LANE)/reports/6_final_clock.txt &: $(LANE)/stamps/6_final
 	$(call run_stage,$(LANE)/logs/6_final.log,env $(LANE_ENV) SDC=$(LANE_SDC) INPUT_DB=$(LANE_ROUTED) \
 	  $(OPENROAD) flow/common/final.tcl)
 

@@ -179,5 +179,5 @@ if __name__ == "__main__":
     os.makedirs(out_dir, exist_ok=True)
     with open(os.path.join(out_dir, "fbc_lane.lef"), "w") as lef:
         lef.write(lef_text())
-    with open(os.path.join(out_dir, "fbc_lane.lib"), "w") as lib:
+    with open(os.path.join(out_dir, "fbc_lane_slow.lib"), "w") as lib:
         lib.write(liberty_text())

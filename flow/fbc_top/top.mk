@@ -18,12 +18,14 @@ TOP_DR_THREADS := 14
 TOP_DR_OPENROAD := openroad -no_init -no_splash -threads $(TOP_DR_THREADS) -exit
 
 # Lane views
-# The lane flow writes them. Until it has, the floorplan stages read an abstract of the planned
-# outline, which is all that CI builds; every stage from placement on needs the real views.
+# Every stage reads the lane's views, which the lane flow writes (make lane-views), so a top stage
+# builds the lane first. The floorplan stages alone can read an abstract of the planned outline
+# instead, with TOP_LANE_VIEWS=$(TOP_PLACEHOLDER), which is how CI builds the top's floorplan
+# without the lane; no stage from placement on runs on it.
 TOP_PLACEHOLDER := $(TOP_BUILD)/placeholder
-TOP_LANE_VIEWS ?= $(firstword $(wildcard $(LANE)/views) $(TOP_PLACEHOLDER))
-TOP_LANE_LEF := $(firstword $(wildcard $(TOP_LANE_VIEWS)/fbc_lane.lef) $(TOP_PLACEHOLDER)/fbc_lane.lef)
-TOP_LANE_LIB_SS := $(firstword $(wildcard $(TOP_LANE_VIEWS)/fbc_lane_slow.lib) $(TOP_PLACEHOLDER)/fbc_lane.lib)
+TOP_LANE_VIEWS ?= $(LANE)/views
+TOP_LANE_LEF := $(TOP_LANE_VIEWS)/fbc_lane.lef
+TOP_LANE_LIB_SS := $(TOP_LANE_VIEWS)/fbc_lane_slow.lib
 TOP_LANE_LIB_FF := $(TOP_LANE_VIEWS)/fbc_lane_fast.lib
 TOP_LANE_LIB_TT := $(TOP_LANE_VIEWS)/fbc_lane_typical.lib
 TOP_LANE_GDS ?= $(LANE)/6_final.gds
@@ -73,8 +75,18 @@ top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 top-lane-placeholder: $(TOP_PLACEHOLDER)/fbc_lane.lef
 
-$(TOP_PLACEHOLDER)/fbc_lane.lef $(TOP_PLACEHOLDER)/fbc_lane.lib &: $(TOP_FLOW)/lane_placeholder.py
+$(TOP_PLACEHOLDER)/fbc_lane.lef $(TOP_PLACEHOLDER)/fbc_lane_slow.lib &: $(TOP_FLOW)/lane_placeholder.py
 	python3 $< $(TOP_PLACEHOLDER)
+
+# The placeholder has no fast or typical view and no placed lane: a stage from placement on
+# stops before it starts when TOP_LANE_VIEWS names it.
+ifeq ($(TOP_LANE_VIEWS),$(TOP_PLACEHOLDER))
+TOP_PLACEHOLDER_STOP := top-placeholder-stop
+endif
+.PHONY: top-placeholder-stop
+top-placeholder-stop:
+	@echo "TOP_LANE_VIEWS names the lane's placeholder, which serves the floorplan stages alone;" \
+	  "the stages from placement on read the lane's views (make lane-views)"; exit 1
 
 # 1 synthesis
 # The lanes and the SRAM stay black boxes, known by their ports alone. The lane's ports come
@@ -109,7 +121,7 @@ $(TOP_BUILD)/2_3_pins.odb: $(TOP_BUILD)/stamps/2_3_pins
 
 # 3 placement: scan flops, the lane chains' repeaters, placement and repair, the top's chains
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/3_1_scan,$(TOP_BUILD)/2_3_pins.odb flow/common/scan_swap.py $(TOP_TCL),))
-$(TOP_BUILD)/3_1_scan.odb: $(TOP_BUILD)/stamps/3_1_scan
+$(TOP_BUILD)/3_1_scan.odb: $(TOP_BUILD)/stamps/3_1_scan | $(TOP_PLACEHOLDER_STOP)
 	$(call run_stage,$(TOP_LOGS)/3_1_scan.log,env $(TOP_ENV) INPUT_DB=$(TOP_BUILD)/2_3_pins.odb OUTPUT_DB=$@ \
 	  SCAN_ENABLE=scan_en $(TOP_OPENROAD_PYTHON) flow/common/scan_swap.py)
 
