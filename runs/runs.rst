@@ -268,3 +268,13 @@ with ideal clocks. A dash means the stage was not reached.
      - 0
      - 0 router violations, 0 shorts, 0 opens; LVS clean; 0 deck markers (164 sampled windows)
      - 22,305 cells after the ECO (taps aside)
+   * - T21
+     - fbc_lane and fbc_top: ``make signoff`` on a fresh clone with an empty ``build/``, on a new machine
+     - 09fde12
+     - lane: ``SIGNOFF PASS fbc_lane: 27 passed``, L5's figures (lock not applicable outside the project's folder); top: ``SIGNOFF PASS fbc_top: 29 passed``, record 18 of 18 within T20's bars; own checks 10 of 10; ``make signoff`` exited 0 after 6 h 21 min
+     - +6.2 (extracted, sign-off; +6.0 after the ECO; -20.1 on the global route's parasitics)
+     - 0 (extracted; -616.9 on the global route's parasitics)
+     - +4.5 (FF), +16.6 (SS), extracted; met in every mode and corner
+     - 0
+     - 0 router after 14 rounds; 1 after stage 5_5 (M4 spacing to VDD at x = 268.6 um), whose via stack stage 5_6 removed; sign-off: 0 router violations, 0 shorts, 0 opens; LVS clean; 0 deck markers (164 sampled windows)
+     - 3,285.5 (22,287 placed cells, sign-off's count)

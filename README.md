@@ -23,8 +23,16 @@ T20's database. On the same builds, `signoff run --release` passes at both
 levels (`SIGNOFF PASS fbc_lane: 28 passed`, `SIGNOFF PASS fbc_top: 30
 passed`, the top's figures within their bars of the record). Release 1.0
 also asks for one `make signoff` from a clean checkout, which rebuilds both
-levels and takes longer than one working session on this machine (the
-top's detailed route alone about 5.3 hours), and has not been run.
+levels: run T21 (`runs/T21_clean_checkout_make_signoff.rst`) ran it on a
+fresh clone of commit 09fde12 with an empty `build/`, and it exited 0
+after 6 h 21 min on the build machine, with `SIGNOFF PASS fbc_lane: 27 passed`,
+`SIGNOFF PASS fbc_top: 29 passed` (record 17 of 17 and 18 of 18 against
+`runs/signoff.csv`) and the own checks 10 of 10; the lock check is not
+applicable in a clone outside the project's folder. The lane rebuilt to
+its recorded figures. The top's global route on this machine departs from
+T19's (wirelength 724,744 um against 724,812), so T21's top is not T20's
+layout to the wire; it signs off at setup +6.2 ps (SS) and hold +4.5 ps
+(FF), within the record's bars of T20's +9.1 ps and +4.2 ps.
 
 Run T20 is run T19's layout (commit 62fa82f to the detailed route, commit
 1ae79cf from stage 5_3) with stage 5_6 of commit a018d65 added after the
@@ -61,7 +69,7 @@ given in `runs/runs.rst`; each run's story is in its record in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, lane | `SIGNOFF PASS` | PASS, 28 checks (replayed virus vectors), rebuilt with the same figures | L5, T7, T13, T19 |
+| sign-off, lane | `SIGNOFF PASS` | PASS, 28 checks (replayed virus vectors), rebuilt with the same figures, also from a clean checkout's `make signoff` (T21) | L5, T7, T13, T19, T21 |
 | setup, lane | slack >= 0 at 0.943 ns, every mode and corner | +17.8 ps (extracted) | L5 |
 | hold, lane | slack >= 0 | +3.1 ps (FF) | L5 |
 | static drop in a lane | <= 0.3% at virus power | 0.286% VDD, 0.281% VSS (virus vectors) | T7 |
@@ -69,7 +77,7 @@ given in `runs/runs.rst`; each run's story is in its record in `runs/`.
 | setup at SS, top (placed, ideal clock) | within 47 ps (5%) at trial netlist | +117.6 ps | T4 |
 | setup and hold, top (after the tree and repair, placement parasitics) | slack >= 0 | setup -1.7 ps, hold +17.6 ps (SS); hold +9.9 ps (FF) | T12 |
 | setup and hold, top (global route, its own parasitics, after repair on them) | slack >= 0 | setup -18.2 ps (TNS -202.6), hold +22.6 ps (SS); hold +10.1 ps (FF) | T12 |
-| sign-off, top | `SIGNOFF PASS` | PASS, 29 checks (replayed virus vectors), figures recorded in `runs/signoff.csv` | T20 |
+| sign-off, top | `SIGNOFF PASS` | PASS, 29 checks (replayed virus vectors), figures recorded in `runs/signoff.csv`; rebuilt from a clean checkout by `make signoff`, PASS with setup +6.2 ps (SS), hold +4.5 ps (FF), within the record's bars | T20, T21 |
 | setup and hold, top (extracted, sign-off) | slack >= 0 | met in every mode and corner: setup +9.1 ps (SS), hold +4.2 ps (FF), +13.9 ps (TT), +16.1 ps (SS) | T19, T20 |
 | slew and capacitance, top (sign-off) | <= 320 ps, Liberty's capacitance | met at SS, TT and FF in both modes: worst 303.8 ps at SS; lane input pins at most 235.3 ps (SS), 202.3 (TT), 203.4 (FF) | T19, T20 |
 | top routing, LVS, DRC (sign-off) | clean | 0 router violations, 0 shorts, 0 of 25,131 signal nets open; LVS 0 shorts, 0 opens; 0 DRC markers in the deck's 164 sampled windows of 820 (T19: 2 router violations at the VDD via stacks at x = 268.644 um, which stage 5_6 removed) | T20 |
@@ -153,9 +161,14 @@ sign-off miss:
   (T20: unchanged to the last digit it gives).
 - Every figure that includes the header SRAM rests on its typical-only
   model, with 1.05 mW added by the locked limits (see `doc/integration.rst`).
+- A clean checkout's `make signoff` (run T21) rebuilds a top whose global
+  route differs from T19's on this machine, from the same inputs and the
+  same placement, so the top layout is reproduced within the record's bars
+  (setup +6.2 ps against +9.1) and not to the wire.
 - Flat timing reads setup +6.2 ps at SS on a path from inside a lane to a
   top register, where sign-off on the lanes' views reads +9.1 ps at worst on
-  any path: there the lane's views are at least 2.9 ps optimistic.
+  any path: there the lane's views are at least 2.9 ps optimistic. On
+  T21's build flat timing reads +1.2 ps against sign-off's +6.2 ps, 5.0 ps.
 
 The project's own checks on T20 (`make own-checks`) pass, 10 of 10:
 four-state, scan shift (172 of 172 top chains, 20 of 20 lane chains), Vt
@@ -181,8 +194,14 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to
 | `make lane-picture`, `make top-picture`, `make top-congestion-picture`, `make top-window-picture` | placement by unit and region, the global route's congestion, and M4 around stage 5_6's removed via stacks before and after it, into `doc/images/` |
 | `make vectors`, `make activity-virus`, `make activity-sustained` | the virus and sustained vectors in `tests/cases/`, and activity files from the top bench replaying them |
 | `make drop-maps DROP_RUN=Tn DROP_LANE_RUN=Ln` | per-rail drop maps of the top and of every lane copy at 1.25 times virus power |
-| `make signoff` | every level's whole sign-off run and the project's own checks |
+| `make signoff` | both levels built to their GDS and the lane's views, where their inputs changed, then every level's whole sign-off run and the project's own checks |
 | `python3 -m pytest tests` | the reference model's tests |
+
+Every top stage reads the lane's views from the lane's build, so a top
+target builds the lane first. The top's floorplan alone can be built on an
+abstract of the lane's planned outline, `make top-floorplan
+TOP_LANE_VIEWS=build/fbc_top/placeholder`, as CI does where the lane has
+not been built; a stage from placement on stops at once on it.
 
 `.ci/run` installs what CI uses and calls `make ci`.
 
