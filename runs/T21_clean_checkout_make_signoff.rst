@@ -123,4 +123,6 @@ So a clean checkout's ``make signoff`` rebuilds both levels and signs
 them off on this machine. Its top is not T20's layout to the wire, since
 the global route departs from T19's; its figures lie within the record's
 bars. The lock check was not applicable in the clone, which lies outside
-the project's folder; it passed on T20's build in the project's checkout.
+the project's folder. In the project's checkout, with ``build/`` on T21's
+build, ``signoff run signoff/NAME.toml --only lock`` reads ``PASS lock 2 of
+2 items passed`` for fbc_lane and fbc_top.

@@ -28,7 +28,8 @@ fresh clone of commit 09fde12 with an empty `build/`, and it exited 0
 after 6 h 21 min on the build machine, with `SIGNOFF PASS fbc_lane: 27 passed`,
 `SIGNOFF PASS fbc_top: 29 passed` (record 17 of 17 and 18 of 18 against
 `runs/signoff.csv`) and the own checks 10 of 10; the lock check is not
-applicable in a clone outside the project's folder. The lane rebuilt to
+applicable in a clone outside the project's folder, and passes at both
+levels on T21's build in the project's checkout (`--only lock`). The lane rebuilt to
 its recorded figures. The top's global route on this machine departs from
 T19's (wirelength 724,744 um against 724,812), so T21's top is not T20's
 layout to the wire; it signs off at setup +6.2 ps (SS) and hold +4.5 ps
